@@ -1,0 +1,469 @@
+=====================================
+Malanga-EWA specification and plan
+=====================================
+
+Malanga-EWA is the elliptical weighted-average antialiasing prefilter of the
+SD DVE processor. For each output pixel the address generator sends a
+footprint: a source-space center and the three coefficients of an ellipse,
+already projected through the local Jacobian. The block reads the source
+samples under the ellipse from nine line banks, weights each sample by a
+Gaussian of its elliptical radius, and divides the weighted sum by the
+weight sum. It runs on one core clock of 81 MHz (12.35 ns) on sky130hd and
+delivers one 4:2:2 pixel every six cycles or better, which is
+13.5 Mpixel/s.
+
+This document is the specification. The reference model in ``model/``
+follows it bit for bit, and the testbench takes its expected pixels from
+that model. Ports, registers and the outcome of colliding requests are in
+the interface specification (``doc/interface.rst``).
+
+Data flow
+=========
+
+Source video arrives on the line link as 32-bit words. Bits 9:0, 19:10 and
+29:20 hold three 10-bit components and bits 31:30 are ignored. A line is
+sent as its luma half (Y0 Y1 Y2 ...) followed by its chroma half
+(Cb0 Cr0 Cb1 Cr1 ...), each of ``LINE_WORDS`` words. The line writer stores
+word i of the luma half at bank address i and word i of the chroma half at
+address 256 + i, so one 512x32 bank holds one line of up to 768 samples of
+each kind. SD needs 240 words of each.
+
+Nine banks form a ring. One bank is being written and the other eight hold
+up to eight complete lines of the current field, which we call the window.
+For each footprint the setup unit scales the coefficients, finds the rows
+and word columns that the ellipse covers, and seeds the radius recurrence
+of each lane. The walker then reads one word column per cycle from all
+eight window banks, luma columns first and chroma columns second. Each of
+the 24 lanes (8 rows by 3 samples) steps its radius, looks up a weight,
+and multiplies its sample by it. Adder trees and accumulators sum the
+products and the weights of every column. The normalizer divides the two
+sums, once for luma and once for chroma, and the pixel leaves through a
+small output FIFO.
+
+Footprint arithmetic
+====================
+
+Every quantity below is an integer, and every division is a floor, so that
+the reference model and the RTL agree to the bit. ``>>`` is an arithmetic
+shift (a floor for negative numbers).
+
+Formats
+-------
+
+=============  ========  ===================================================
+field          bits      format
+=============  ========  ===================================================
+``fp_u``       18        signed, 6 fraction bits, luma sample positions
+``fp_v``       18        signed, 6 fraction bits, source lines of the field
+``fp_a``       16        unsigned, 12 fraction bits
+``fp_b``       16        signed, 12 fraction bits
+``fp_c``       16        unsigned, 12 fraction bits
+``SHARPNESS``  8         unsigned, 6 fraction bits (64 is 1.0)
+=============  ========  ===================================================
+
+Luma sample x of a line sits at u = x, and line y at v = y. The ellipse is
+the set where Q(du, dv) = A du^2 + B du dv + C dv^2 is below 4, with du and
+dv the distance from the center in samples and lines.
+
+The radius uses the center to 1/16 of a sample:
+
+.. code-block:: text
+
+   u16 = fp_u >> 2        fu = u16 >> 4      (floor of u)
+   v16 = fp_v >> 2        fv = v16 >> 4      (floor of v)
+
+Scaled coefficients
+-------------------
+
+The sharpness register S scales all three coefficients. The results have
+10 fraction bits and saturate:
+
+.. code-block:: text
+
+   A' = min(fp_a * S >> 8, 16383)
+   C' = min(fp_c * S >> 8, 16383)
+   B' = max(min(fp_b * S >> 8, 16383), -16384)
+   Dq = 4 A' C' - B'^2
+
+Chroma shift
+------------
+
+Chroma samples of one kind lie two luma positions apart, so a small
+ellipse that always finds a luma sample can miss every chroma sample and
+return black chroma. The chroma weights therefore use the radius divided by
+2^n, where n is the smallest value from 0 to 4 for which
+
+.. code-block:: text
+
+   M = A' + (|B'| >> 1) + (C' >> 2)  <  2^(11 + n)
+
+M bounds Q' at one sample and half a line from the center, the farthest
+that the nearest chroma sample of either kind can be. The chroma radius
+there is below 2, half the table's reach, so that sample always gets a
+weight. For example a circle of radius 1.0 (A = C = 1) has M = 1280 and
+n = 0, and a circle of radius 0.5 (A = C = 4) has M = 5120 and n = 2.
+
+Rows and columns of the ellipse
+-------------------------------
+
+A row at distance k from the center holds points of the ellipse when
+k^2 (4AC - B^2) <= 16A, and a column at distance j when
+j^2 (4AC - B^2) <= 16C. We evaluate both with a bound h2 that is never
+smaller than the exact one, so the rows and columns that we read always
+contain the ellipse. For a coefficient T (A' for rows, C' for columns) and
+a shift s (0 for luma, n for chroma):
+
+.. code-block:: text
+
+   if Dq <= 0:   h2 = 65535                       (not an ellipse: take all)
+   else:
+       e    = bit length of Dq                    (1 to 30)
+       mant = Dq >> (e - 7)   if e >= 7
+              Dq << (7 - e)   otherwise           (64 to 127)
+       recip = ceil(32768 / mant)                 (259 to 512)
+       h2   = T * recip << (14 + s - e)   if 14 + s - e >= 0
+              T * recip >> (e - 14 - s)   otherwise
+       h2   = min(h2, 65535)
+
+Line y is inside when (16 y - v16)^2 <= h2, and luma position x when
+(16 x - u16)^2 <= h2. Because the test is monotonic in the distance, the
+lines inside form one interval, and so do the positions.
+
+Boxes
+-----
+
+Each kind (luma, chroma) has a box of rows and of word columns, found from
+its own center (u16, v16), its h2 values and the settings.
+
+Rows. With ``BOX.ROWS`` = R (1 to 8), the candidate lines are
+fv - floor((R - 1) / 2) to fv + floor(R / 2). For R = 8 these are fv - 3
+to fv + 4. The box rows are the candidates inside the ellipse that also lie
+between ``LINES.FIRST`` and ``LINES.LAST``.
+
+Columns. The candidate positions are fu - 4 to fu + 5, and the box takes
+the interval [xl, xr] of those inside the ellipse. For luma the word of
+position x is floor(x / 3). For chroma of kind K (0 for Cb, 1 for Cr),
+position x holds component x + K of the chroma half, whose word is
+floor((x + K) / 3). With ``BOX.WORDS`` = W (1 to 3) and cw the word of fu,
+the box words are
+
+.. code-block:: text
+
+   max(word(xl), cw - floor((W - 1) / 2), COLUMNS.FIRST)
+   to
+   min(word(xr), cw + floor(W / 2), COLUMNS.LAST)
+
+A kind's box is empty when it has no row or no word. A footprint whose two
+boxes are both empty returns black without a walk.
+
+Chroma of a pixel pair
+----------------------
+
+In 4:2:2, Cb(k) and Cr(k) are co-sited with luma sample 2k. A pixel pair
+is a Cb footprint (``fp_cr`` = 0) followed by a Cr footprint
+(``fp_cr`` = 1). Both chroma values of the pair are filtered about the Cb
+footprint's center with its coefficients, so the Cr footprint's chroma is
+computed as if it had been part of the Cb footprint: with the Cb
+footprint's u16, v16, A', B', C', n, its settings and its chroma rows, and
+with K = 1 for its words. The Cr footprint's luma uses its own fields.
+
+The kind is expected to alternate, starting with Cb after a core reset and
+after a footprint that carries the end-of-line flag. A footprint of the
+other kind sets the status bit ``CHROMA_ORDER`` and is taken as it comes.
+A Cr footprint out of turn uses its own center and coefficients for chroma.
+After an out-of-turn footprint the expected kind is the opposite of the
+kind that came.
+
+Taps and weights
+----------------
+
+The walk of a kind covers its box words (luma words are read at bank
+address w, chroma words at 256 + w) and every line of the window. A tap is
+one component of one word of one line:
+
+* Luma: component s of word w of line y is sample x = 3w + s.
+* Chroma of kind K: component s of word w is chroma component m = 3w + s.
+  Only components with m mod 2 = K count, and they sit at x = m - K.
+
+A tap counts when its line is one of the kind's box rows and is present in
+the window. Its radius and weight are
+
+.. code-block:: text
+
+   du = 16 x - u16          dv = 16 y - v16
+   Q  = A' du^2 + B' du dv + C' dv^2
+   i  = Q >> (14 + s)       (s = 0 for luma, n for chroma)
+   w  = GAUSS[i]  if Q >= 0 and i < 64,  else 0
+
+With du and dv in 1/16 units and the coefficients in 1/1024 units, Q has
+18 fraction bits, so i is floor(16 Q' / 2^s) for the real radius Q'. Every
+tap that counts satisfies |du| < 112 and |dv| < 80, so |Q| < 2^29 and a
+30-bit radius register never wraps for such a tap. Taps that do not count
+may wrap, and their weight is forced to zero.
+
+The weight table is fixed, the way the numerically controlled oscillator of
+"Design of Digital Down Converter and Sample Rate Converter for Digital
+Front-End of SDR" (section 4.3.1, ROM-LUT based DDC) truncates its phase
+accumulator to address a sine table:
+
+.. code-block:: text
+
+   GAUSS[i] = round(255 * 2^(-(2 i + 1) / 16)),  i = 0 to 63
+
+It runs from 244 down to 1, so every tap inside the ellipse has a weight of
+at least 1. The radius 4 edge of the ellipse is at exp(-5.5) of the peak.
+
+Sums and normalization
+----------------------
+
+For each kind, W is the sum of the weights of its taps (at most
+72 x 255 = 18,360, 15 bits) and P the sum of weight times sample (25 bits).
+The result is black when W = 0 (Y = 64, C = 512). Otherwise:
+
+.. code-block:: text
+
+   lz   = 15 - bit length of W
+   Wn   = W << lz                        (16384 to 32767)
+   j    = (Wn >> 8) & 63
+   f    = Wn & 255
+   R    = RV[j] - ((RV[j] - RV[j + 1]) * f >> 8)
+   out  = min(1023, (P * R + 2^(29 - lz)) >> (30 - lz))
+
+   RV[j] = round(2^22 / (64 + j)),  j = 0 to 64    (65536 down to 32768)
+
+R approximates 2^30 / Wn by a table of value and slope. The relative error
+of R is below 1.2e-4, so P / W comes back to within half a step of the
+exact quotient plus 0.13 for any 10-bit sample. In particular a flat field
+of any value p returns p exactly, for every possible weight sum. The model
+tests check that for all 18,360 weight sums and all 1024 values.
+
+The zero-weight status bit is set when a kind's box is not empty and its
+weight sum is zero.
+
+Output
+------
+
+The pixel carries Y in ``px_data[9:0]`` and the chroma of its footprint's
+kind (Cb or Cr) in ``px_data[19:10]``, with ``px_flags`` = ``fp_flags`` of
+the footprint. Pixels leave in the order in which their footprints were
+accepted.
+
+Window and admission
+====================
+
+Lines are numbered from the word that carries ``ln_sof``, which is line 0
+of a field. The window holds the newest lines received, up to eight, each
+of the current field. It moves on demand only: the line writer fills the
+write bank and then holds the completed line there, with ``ln_ready`` low,
+until a footprint needs that line or a later one. Then, once no accepted
+footprint that is still reading needs the oldest line, the oldest bank
+becomes the write bank and the held line joins the window.
+
+A footprint needs the box rows of each kind whose box is not empty. While
+``fp_valid`` is high, a registered pre-check computes these rows from the
+held fields and compares them with the window. ``fp_ready`` is a register,
+and rises only when
+
+* the newest line needed is in the window, or the field has ended (see
+  below),
+* the output FIFO has room for the pixel,
+* setup is free for the footprint,
+* the configuration has been loaded since the last core reset.
+
+The window (write bank, newest line and the number of valid lines) and the
+settings are taken when a footprint is accepted, and travel with it and
+each of its columns down to the lanes. A line needed by the footprint that
+has already left the window, or that the field never delivered, gets
+weight zero and sets the status bit ``LATE_ROW``. A window bank that the
+footprint does not need is not read, and its samples and weights are zero.
+
+Because the window only moves when the footprint at the head of the link
+needs a newer line, the window seen by each footprint follows from the
+footprint sequence and the field lengths alone: after accepting a
+footprint whose newest needed line is L, the window holds the lines
+max(0, N - 7) to N of its field, where N is the largest line needed so far
+in the field (capped at the field's last line), and no line is ever
+skipped. The reference model computes it so.
+
+With an 8-line window and an ellipse four rows high, v can fall by about
+four lines along an output line before rows start to leave the window.
+This bounds the rotation that the block serves to about 0.3 degrees at 1:1
+(four lines over 720 samples).
+
+Fields
+------
+
+* At ``ln_sof`` the next field's first line waits in the write bank until
+  the start-of-field footprint (``fp_flags[0]``) reaches the head of the
+  link, so that the old field's last footprints keep their lines. The
+  start-of-field footprint then empties the window and starts the new
+  field.
+* While the start-of-field footprint waits at the head of the link and the
+  writer is still in the old field, the writer drops its held line and
+  accepts and drops old-field words until ``ln_sof``. Lines that no
+  footprint needs, below a cropped picture for example, therefore never
+  block the next field.
+* Once the writer holds the first line of the next field, footprints of
+  the old field no longer wait for lines. The lines that they need and
+  that the field never delivered count as late.
+
+Line length
+-----------
+
+A line ends at the word that carries ``ln_eol``. ``COLUMNS.LAST`` must be
+below ``LINE_WORDS``, because bank words that the current line did not
+write hold whatever an earlier line left there. When that word is not word
+2 * ``LINE_WORDS`` - 1 of the line, the status bit ``LINE_LENGTH`` is set,
+and the line is kept as it came. Words past the chroma half wrap within
+addresses 256 to 511. A word with ``ln_sof`` starts line 0 of a new field
+even in the middle of a line, and the cut line is dropped with
+``LINE_LENGTH`` set.
+
+Configuration
+=============
+
+The APB registers live in the ``pclk`` domain. Configuration crosses to the
+core by a four-phase request and acknowledge handshake. The APB side starts
+one whenever a register was written, after an APB reset, and when the core
+asks for one after its own reset. The request rises only while the
+synchronized acknowledge is low, so a handshake cut by either reset is
+never answered by a stale acknowledge. When the request rises, the APB side
+copies the registers into a snapshot, which has no reset and does not
+change while the request is high. The core copies the snapshot into its
+staged set when it sees the request, then raises the acknowledge. Each
+footprint takes the staged set at acceptance, so no footprint sees a mix of
+old and new settings. The line writer takes ``LINE_WORDS`` from the staged
+set at the start of each line.
+
+Status bits are sticky in the core and cross to ``pclk`` as levels through
+two-flop synchronizers, because a one-cycle event at 81 MHz would miss a
+50 MHz edge 38% of the time. A clear written over APB travels to the core
+in the snapshot and is applied when the core loads it.
+
+Latency and throughput
+======================
+
+================================================  ======
+stage                                             cycles
+================================================  ======
+footprint input register                          1
+setup                                             6
+walker address register to SRAM                   1
+SRAM read, captured at the next edge              1
+compaction mux and unpack to lane inputs          1
+radius to weight                                  1
+weight times sample                               1
+adder trees                                       2
+column accumulate                                 1
+five more columns in the worst footprint          5
+normalizer                                        3
+output register                                   1
+total                                             24
+================================================  ======
+
+The latency from acceptance to ``px_valid`` is at most 24 cycles whenever
+the FIFO is empty and ``px_ready`` is high. Setup takes one footprint every
+six cycles, and the walk of the previous footprint (at most six columns)
+overlaps it, so the block sustains one pixel every six cycles with the
+worst footprints back to back. The workload run measures this over the
+steady state, from the first pixel to the last.
+
+Clocks, resets and test
+=======================
+
+=========  =========  ========  =========
+clock      source     ``func``  ``shift``
+=========  =========  ========  =========
+``clk``    ``clk``    12.35 ns  40 ns
+``pclk``   ``pclk``   20 ns     40 ns
+=========  =========  ========  =========
+
+Timing is signed off at ss_100C_1v60 with maximum RC for setup and at
+ff_n40C_1v95 with minimum RC for hold, with 5% OCV on cells and nets and
+10% on the SRAMs, which have a typical view only. Setup uncertainty is
+0.37 ns and hold uncertainty 50 ps. ``clk`` and ``pclk`` are asynchronous,
+and every crossing is a synchronizer or held data qualified by one.
+
+Each reset is asserted asynchronously and released through its own
+synchronizer.
+
+* A core reset (``rst_n``) alone empties the window, the walker, the
+  pipeline and the FIFO, and holds ``fp_ready``, ``ln_ready`` and
+  ``px_valid`` low. After it, ``fp_ready`` stays low until the first
+  configuration load completes. The line writer then drops words until one
+  carries ``ln_sof``, and footprints without the start-of-field flag are
+  accepted and return black, with no status, until one carries it. A core
+  reset in mid-field therefore recovers at the next field.
+* An APB reset (``presetn``) alone returns the registers to their defaults
+  and starts a load, so that footprints accepted after that load take the
+  defaults. Footprints already accepted keep their settings. A handshake
+  cut by the reset never loads a mix, because the snapshot is not reset.
+* The bypass registers have no reset, so the fill-and-key bus keeps its two
+  cycles of latency through a core reset.
+
+Scan is full. Every flop is a scan flop, and the chains are stitched by
+placement after the first global placement: chains 0 to 7 on ``clk`` and
+chain 8 on ``pclk``, so no lockup latches are needed. In test mode
+``ewa_reset_sync`` passes the reset port directly, held inactive during
+shift, because a synchronizer stage in a chain would clear the domain's
+flops as data shifts through it. No chain ends on a synchronizer's first
+stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind
+``ewa_clock_gate``, with the test enable tied to ``test_mode``. They stop
+setup, the tap array and the normalizer when no footprint is in flight.
+
+Units
+=====
+
+===========================================  ==========================================
+module                                       function
+===========================================  ==========================================
+``malanga_ewa``                              top, wiring and reset synchronizers
+``ewa_precheck``                             footprint register, scaling, boxes, admission
+``ewa_setup``                                radius seeds for the lanes
+``ewa_walker``                               window state, column loop, bank addresses
+``ewa_line_writer``                          line link, write bank, line counts, fields
+``ewa_line_bank``                            SRAM wrapper and read capture
+``ewa_tap_array``, ``ewa_tap_lane``          compaction, 24 lanes, adder trees, sums
+``ewa_normalizer``                           reciprocal and division
+``ewa_pixel_fifo``                           output FIFO and credits
+``ewa_apb_regs``, ``ewa_config_cdc``         registers and the handshake into the core
+``ewa_bypass``                               fill-and-key bus
+``ewa_clock_gate``, ``ewa_sync``,            wrappers
+``ewa_reset_sync``
+===========================================  ==========================================
+
+``ROWS`` is the number of rows walked in parallel, planned at 8 and allowed
+from 6 to 8. The bank count is ``ROWS`` + 1, the lane count 3 ``ROWS``, and
+the row clamp follows. The trial synthesis sets it (see ``runs/``).
+
+Floorplan
+=========
+
+Each bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` of 683.1 by 416.54 um.
+Port 0 writes and port 1 reads. Port 1's data pins lie on the macro's top
+edge and port 0's on its bottom edge. Read data leaves the macro half a
+cycle after the rising edge, and its Liberty allows only 27.6 fF on
+``dout1``, so the 32 capture flops of each bank are placed against its
+pins.
+
+Four banks stand in a north row, mirrored (MX) so that their read pins
+face south, and four in a south row (R0) with their read pins facing
+north. The ninth bank stands at the west end of the middle band, beside
+the line input. Macros are never turned by 90 degrees. Write ports face
+the outer edges, where a channel free of standard cells carries the write
+bus from the line writer. The tap array sits at the centroid of the read
+pins in the middle of the band, setup and the walker west of it under the
+footprint pins, and the normalizer and output FIFO east of it beside the
+pixel pins. The bypass runs along the band with its first stage at the
+west edge and its second at the east edge.
+
+Pins: footprint link on the north edge; line link and ``bypass_in`` on the
+west; pixel link and ``bypass_out`` on the east; APB, clocks, resets and
+scan on the south. Signals use li1 to met4, and the grid is met1 rails,
+vertical met4 straps and horizontal met5 straps. The met5 straps cross the
+macros and are the block's supply pins.
+
+The outline is sized from the synthesized netlist, with taps and an
+allowance for clock tree and repair buffers, for 44% utilization (cells,
+taps and macros over the core) at about 1.6:1, long side east-west. The
+derivation and the frozen figures are recorded in ``runs/``.
