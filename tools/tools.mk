@@ -1,0 +1,27 @@
+# Commands of the synthesis, layout, simulation and equivalence tools
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis reads its inputs from SYNTH_* in the environment
+RUN_SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# Layout runs one stage script and exits
+RUN_LAYOUT = $(LAYOUT_TOOL) -exit
+
+# Simulation of a file list, four-state, exit 1 on an error or failed assertion
+RUN_SIMULATOR = $(SIMULATOR_TOOL) sim
+
+# Equivalence from a job file
+RUN_EQUIVALENCE = $(EQUIVALENCE_TOOL) --config
+
+TOOL_FILES := tools/tools.mk tools/synth.tcl
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTHESIS_TOOL) --version
+	@$(LAYOUT_TOOL) --version
+	@$(SIMULATOR_TOOL) --version
+	@$(EQUIVALENCE_TOOL) --version
