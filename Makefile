@@ -1,0 +1,159 @@
+# Malanga-EWA: synthesis and layout through detailed placement
+
+DESIGN := malanga_ewa
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+REPORTS := $(BUILD_DIR)/reports
+
+# Sources
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+SDC_FUNC := constraints/clocks_func.sdc constraints/case_func.sdc constraints/environment.sdc \
+            constraints/ports_func.sdc constraints/crossings.sdc
+SDC_SHIFT := constraints/clocks_shift.sdc constraints/case_shift.sdc constraints/environment.sdc \
+             constraints/ports_shift.sdc constraints/crossings.sdc
+# The flow leaves scan_en and test_mode free, so that shift paths are
+# repaired together with the functional ones.
+SDC_FLOW := constraints/clocks_func.sdc constraints/environment.sdc \
+            constraints/ports_func.sdc constraints/crossings.sdc
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+KIT_FILES := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+             $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+include tools/tools.mk
+include tests/bench.mk
+
+# Stage keys
+# A stage is redone when the content of its inputs changes. Each key hashes
+# the stage's own files and the key of the stage before it, and names the
+# stamp that the stage leaves.
+content_key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
+
+KIT_KEY := $(call content_key,kit,flow/sram_views.tcl $(KIT_FILES))
+SYNTH_KEY := $(call content_key,$(KIT_KEY) $(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC_FLOW) $(TOOL_FILES) flow/settings.tcl)
+FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/floorplan.tcl flow/common.tcl flow/settings.tcl)
+POWER_GRID_KEY := $(call content_key,$(FLOORPLAN_KEY),flow/power_grid.tcl)
+SCAN_SWAP_KEY := $(call content_key,$(POWER_GRID_KEY),flow/scan_swap.tcl)
+GLOBAL_PLACE_KEY := $(call content_key,$(SCAN_SWAP_KEY),flow/global_place.tcl)
+SCAN_STITCH_KEY := $(call content_key,$(GLOBAL_PLACE_KEY),flow/scan_stitch.tcl)
+DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
+
+SRAM_LIB := $(BUILD_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+NETLIST := $(BUILD_DIR)/1_synth.v
+PLACED_DEF := $(BUILD_DIR)/7_detail_place.def
+
+LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_SRAM_LIB=$(SRAM_LIB) \
+             FLOW_SDC="$(SDC_FLOW)" FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(REPORTS) \
+             FLOW_PIN_REGIONS=$(BUILD_DIR)/pin_regions.tcl \
+             FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt
+
+# $(call layout_stage,SCRIPT,INPUT,STAGE): runs flow/SCRIPT.tcl on INPUT and writes STAGE.odb and STAGE.def
+define layout_stage
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@rm -f $(STAMPS)/$(3).*
+	@echo "$(3): flow/$(1).tcl on $(2)"
+	@$(LAYOUT_ENV) FLOW_INPUT=$(2) FLOW_ODB=$(BUILD_DIR)/$(3).odb FLOW_DEF=$(BUILD_DIR)/$(3).def \
+	  /usr/bin/time -f "%e s" -o $(LOGS)/$(3).time \
+	  $(RUN_LAYOUT) flow/$(1).tcl > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; exit 1; }
+	@echo "$(3): `cat $(LOGS)/$(3).time`"
+	@touch $@
+endef
+
+.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place picture \
+        check-floorplan test-floorplan-check signoff-early clean
+
+all: place
+
+# Run-time copy of the SRAM view
+$(STAMPS)/kit.$(KIT_KEY):
+	@mkdir -p $(STAMPS)
+	@rm -f $(STAMPS)/kit.*
+	tclsh flow/sram_views.tcl $(SRAM_LIB)
+	@touch $@
+
+# Synthesis
+$(STAMPS)/1_synth.$(SYNTH_KEY): $(STAMPS)/kit.$(KIT_KEY)
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@rm -f $(STAMPS)/1_synth.*
+	@echo "1_synth: $(words $(RTL_FILES)) source files"
+	@SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(SDC_FLOW)" SYNTH_SRAM_LIB=$(SRAM_LIB) \
+	  SYNTH_NETLIST=$(NETLIST) SYNTH_REPORTS=$(REPORTS) SYNTH_STAGES=$(BUILD_DIR)/synth_stages \
+	  SYNTH_THREADS=$(THREADS) /usr/bin/time -f "%e s" -o $(LOGS)/1_synth.time \
+	  $(RUN_SYNTHESIS) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@tclsh scripts/cells_by_unit.tcl $(NETLIST) > $(REPORTS)/synth_units.rpt
+	@echo "1_synth: `cat $(LOGS)/1_synth.time`"
+	@cat $(REPORTS)/synth_units.rpt
+	@touch $@
+
+# Layout stages, each from the checkpoint of the one before
+$(STAMPS)/2_floorplan.$(FLOORPLAN_KEY): $(STAMPS)/1_synth.$(SYNTH_KEY)
+	$(call layout_stage,floorplan,$(NETLIST),2_floorplan)
+
+$(STAMPS)/3_power_grid.$(POWER_GRID_KEY): $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
+	$(call layout_stage,power_grid,$(BUILD_DIR)/2_floorplan.odb,3_power_grid)
+
+$(STAMPS)/4_scan_swap.$(SCAN_SWAP_KEY): $(STAMPS)/3_power_grid.$(POWER_GRID_KEY)
+	$(call layout_stage,scan_swap,$(BUILD_DIR)/3_power_grid.odb,4_scan_swap)
+
+$(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY): $(STAMPS)/4_scan_swap.$(SCAN_SWAP_KEY)
+	$(call layout_stage,global_place,$(BUILD_DIR)/4_scan_swap.odb,5_global_place)
+
+$(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY): $(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY)
+	$(call layout_stage,scan_stitch,$(BUILD_DIR)/5_global_place.odb,6_scan_stitch)
+
+$(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY): $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY)
+	$(call layout_stage,detail_place,$(BUILD_DIR)/6_scan_stitch.odb,7_detail_place)
+	@cat $(REPORTS)/placed_summary.rpt
+
+synth: $(STAMPS)/1_synth.$(SYNTH_KEY)
+floorplan: $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
+power_grid: $(STAMPS)/3_power_grid.$(POWER_GRID_KEY)
+scan_swap: $(STAMPS)/4_scan_swap.$(SCAN_SWAP_KEY)
+global_place: $(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY)
+scan_stitch: $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY)
+place: $(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY)
+
+# Pictures of the floorplan and of the placed layout
+picture: place
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/2_floorplan.def PICTURE_PNG=$(abspath $(BUILD_DIR))/floorplan.png \
+	  PICTURE_RESOLUTION=2.5 openroad -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $(BUILD_DIR))/placed.png \
+	  PICTURE_RESOLUTION=2.5 openroad -gui -exit flow/picture.tcl >> $(LOGS)/picture.log 2>&1
+
+# Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = CHECK_DEF=$(1) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	$(call FLOORPLAN_CHECK,$(PLACED_DEF))
+
+# A placed design with one north-row macro turned to R0 must fail the check
+test-floorplan-check: place
+	tclsh tests/cases/flipped_macro.tcl $(PLACED_DEF) $(BUILD_DIR)/flipped_macro.def
+	@if $(call FLOORPLAN_CHECK,$(BUILD_DIR)/flipped_macro.def) > $(LOGS)/flipped_macro.log 2>&1; then \
+	  echo "floorplan check passed a flipped macro"; exit 1; \
+	fi
+	@grep -q "orientation" $(LOGS)/flipped_macro.log || { echo "floorplan check failed for another reason"; \
+	  tail -20 $(LOGS)/flipped_macro.log; exit 1; }
+	@echo "floorplan check failed on the flipped macro, as it must"
+
+# Constraints and taps of the placed design, before routing
+signoff-early: place
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+clean:
+	rm -rf $(BUILD_DIR)/*

@@ -1,0 +1,30 @@
+# Port budgets in scan shift, half of the 40 ns period at every port
+
+source /opt/signoff/sdc.tcl
+
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+
+proc set_port_budget {clock budget inputs outputs} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$clock -max $budget $inputs
+    set_input_delay {*}$clock -min 0.0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$clock -max $budget $outputs
+    set_output_delay {*}$clock -min 0.0 $outputs
+  }
+}
+
+# Core clock domain: links, bypass and chains 0 to 7
+set_port_budget $core_clock 20.0 \
+  [get_ports {fp_valid fp_u[*] fp_v[*] fp_a[*] fp_b[*] fp_c[*] fp_cr fp_flags[*] \
+              ln_valid ln_data[*] ln_sof ln_eol px_ready bypass_in[*] scan_en test_mode \
+              scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+  [get_ports {fp_ready ln_ready px_valid px_data[*] px_flags[*] bypass_out[*] \
+              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+# APB clock domain: registers and chain 8
+set_port_budget $apb_clock 20.0 \
+  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[8]}] \
+  [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]

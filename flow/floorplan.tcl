@@ -1,0 +1,175 @@
+# Floorplan: outline, macros, channels, pins and taps
+
+source flow/common.tcl
+
+read_lef $flow(tech_lef)
+read_lef $flow(cell_lef)
+read_lef $flow(sram_lef)
+read_timing_views
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(FLOW_TOP)
+read_constraints
+
+set block [ord::get_db_block]
+
+# Areas of the netlist
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core size
+# Taps stand one site wide every two tap distances along each row, so they
+# take a fixed share of the rows, which are the core less the macros.
+set tap_master [[ord::get_db] findMaster $flow(tap_cell)]
+set tap_share [expr {[dbu [$tap_master getWidth]] / (2.0 * $flow(tap_distance))}]
+set core_area [expr {($macro_area * (1.0 - $tap_share) + $cell_area * (1.0 + $flow(growth_allowance)))
+                     / ($flow(utilization) - $tap_share)}]
+set core_width [expr {sqrt($core_area * $flow(aspect_ratio))}]
+set core_height [expr {$core_area / $core_width}]
+
+set banks [find_banks]
+if {[llength $banks] != 9} {
+  error "expected nine $flow(sram) instances, found [llength $banks]"
+}
+set sram_master [[lindex $banks 0] getMaster]
+set macro_width [dbu [$sram_master getWidth]]
+set macro_height [dbu [$sram_master getHeight]]
+
+# The rows of four macros, with logic east of them, and a middle band at
+# least one macro high with room around it bound the outline from below.
+set least_width [expr {4 * $macro_width + 5 * $flow(macro_spacing)}]
+set least_height [expr {3 * $macro_height + 4 * $flow(macro_spacing)}]
+if {$core_width < $least_width} {
+  puts "floorplan: width raised from [format %.1f $core_width] to [format %.1f $least_width] um for the macro rows"
+  set core_width $least_width
+}
+if {$core_height < $least_height} {
+  puts "floorplan: height raised from [format %.1f $core_height] to [format %.1f $least_height] um for the middle band"
+  set core_height $least_height
+}
+
+set site $flow(site_width)
+set row $flow(row_height)
+
+# SRAM edges
+# Each SRAM's upper edge lies at the edge offset above a multiple of the
+# grid step, where columns of these macros were seen to route. The outer
+# rows take the place of that kind nearest to the core's edge, so they
+# stand within half a step of it.
+proc nearest_on_grid {top} {
+  global flow
+  set steps [expr {round(($top - $flow(macro_edge_offset)) / $flow(macro_edge_step))}]
+  return [expr {$steps * $flow(macro_edge_step) + $flow(macro_edge_offset)}]
+}
+
+# The write channels lie between the core and the die, outside the rows
+set core_lx [expr {ceil($flow(die_margin) / $site) * $site}]
+set core_ly [expr {ceil(($flow(die_margin) + $flow(write_channel)) / $row) * $row}]
+set core_ux [expr {$core_lx + round($core_width / $site) * $site}]
+set core_uy [expr {$core_ly + round($core_height / $row) * $row}]
+set die_ux [expr {$core_ux + $core_lx}]
+set die_uy [expr {$core_uy + $core_ly}]
+
+initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $flow(site)
+source $flow(platform_dir)/make_tracks.tcl
+set_layers
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%.2f mm2), die %.1f x %.1f um" \
+  $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] \
+  [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) / 1e6}] $die_ux $die_uy]
+
+proc on_site {x} {
+  global flow core_lx
+  return [expr {$core_lx + round(($x - $core_lx) / $flow(site_width)) * $flow(site_width)}]
+}
+
+proc place_bank {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+set south_top [nearest_on_grid [expr {$core_ly + $macro_height}]]
+set south_y [expr {$south_top - $macro_height}]
+set north_top [nearest_on_grid $core_uy]
+set north_y [expr {$north_top - $macro_height}]
+set pitch [expr {$macro_width + $flow(macro_spacing)}]
+
+# Banks 1 to 4 in the north row, mirrored so that the read pins face the band
+foreach index {1 2 3 4} {
+  set x [on_site [expr {$core_lx + ($index - 1) * $pitch}]]
+  place_bank [lindex $banks $index] $x $north_y MX
+}
+
+# Banks 5 to 8 in the south row, read pins facing the band
+foreach index {5 6 7 8} {
+  set x [on_site [expr {$core_lx + ($index - 5) * $pitch}]]
+  place_bank [lindex $banks $index] $x $south_y R0
+}
+
+# Bank 0 at the west end of the band, above the bypass corridor
+set band_bottom $south_top
+set band_top $north_y
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+set bank0_top [nearest_on_grid [expr {$band_middle + $macro_height / 2.0 + $flow(bank0_lift)}]]
+set bank0_y [expr {$bank0_top - $macro_height}]
+place_bank [lindex $banks 0] $core_lx $bank0_y R0
+
+foreach inst $banks {
+  set box [$inst getBBox]
+  puts [format "floorplan: %-50s %-3s at %8.2f %8.2f" [$inst getName] [$inst getOrient] \
+    [dbu [$box xMin]] [dbu [$box yMin]]]
+}
+
+# Channels between neighbouring macros
+# Soft blockages keep logic out of the gaps, where global routing crowds
+# at their mouths, and still let repair put buffers there.
+foreach first {1 2 3 5 6 7} {
+  set left [[lindex $banks $first] getBBox]
+  set right [[lindex $banks [expr {$first + 1}]] getBBox]
+  set gap [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+  $gap setSoft
+}
+
+# Taps, with rows cut round each macro by its halo
+tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_cell) \
+  -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
+
+# Pins by edge
+set bank_box {}
+foreach inst $banks {
+  set box [$inst getBBox]
+  lappend bank_box [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+}
+lassign [lindex $bank_box 0] bank0_lx bank0_ly bank0_ux bank0_uy
+set north_gaps_lx [expr {[lindex $bank_box 1 2] - $flow(macro_spacing)}]
+set north_gaps_ux [expr {[lindex $bank_box 3 0] + $flow(macro_spacing)}]
+set south_gaps_lx [expr {[lindex $bank_box 5 2] - $flow(macro_spacing)}]
+set south_gaps_ux [expr {[lindex $bank_box 8 0] + $flow(macro_spacing)}]
+set corridor_ly [expr {$band_bottom + $flow(macro_spacing)}]
+set corridor_uy [expr {$bank0_ly - 2 * $flow(macro_spacing)}]
+set line_ly $corridor_uy
+set line_uy [expr {$bank0_ly - $flow(macro_halo)}]
+
+set pin_regions [list \
+  {fp_*} [format "top:%.2f-%.2f" $north_gaps_lx $north_gaps_ux] \
+  {ln_*} [format "left:%.2f-%.2f" $line_ly $line_uy] \
+  {bypass_in*} [format "left:%.2f-%.2f" $corridor_ly $corridor_uy] \
+  {bypass_out*} [format "right:%.2f-%.2f" $corridor_ly $corridor_uy] \
+  {px_*} [format "right:%.2f-%.2f" $corridor_uy [expr {$band_top - $flow(macro_spacing)}]] \
+  {apb_* pclk clk rst_n presetn scan_* test_mode} [format "bottom:%.2f-%.2f" $south_gaps_lx $south_gaps_ux]]
+set regions_file [open $::env(FLOW_PIN_REGIONS) w]
+puts $regions_file $pin_regions
+close $regions_file
+place_pins_by_region $pin_regions
+
+save_checkpoint $::env(FLOW_ODB) $::env(FLOW_DEF)

@@ -1,0 +1,95 @@
+# Flow settings by stage
+
+# Kit
+set flow(platform_dir) $::env(FLOW_HOME)/platforms/sky130hd
+set flow(tech_lef) $flow(platform_dir)/lef/sky130_fd_sc_hd.tlef
+set flow(cell_lef) $flow(platform_dir)/lef/sky130_fd_sc_hd_merged.lef
+set flow(cell_lib_dir) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set flow(slow_lib) $flow(cell_lib_dir)/sky130_fd_sc_hd__ss_100C_1v60.lib
+set flow(sram) sky130_sram_2kbyte_1rw1r_32x512_8
+set flow(sram_lef) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$flow(sram).lef
+set flow(site) unithd
+set flow(row_height) 2.72
+set flow(site_width) 0.46
+set flow(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
+set flow(tie_cell) sky130_fd_sc_hd__conb_1
+set flow(dont_use) {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# Synthesis
+set flow(synth_effort) medium
+# Scan flops come from the swap after the floorplan, and enable flops have
+# no scan twin with the same pins, so synthesis uses neither.
+set flow(synth_dont_use) {
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+}
+
+# Floorplan
+set flow(utilization) 0.44
+set flow(utilization_tolerance) 0.02
+set flow(aspect_ratio) 1.6
+# Allowance for clock tree, repair and scan growth, as a share of the netlist's cell area
+set flow(growth_allowance) 0.15
+set flow(die_margin) 10.0
+set flow(write_channel) 50.0
+set flow(macro_spacing) 60.0
+set flow(macro_halo) 4.0
+# Bank 0 sits this far above the middle of the band, over the bypass corridor
+set flow(bank0_lift) 100.0
+# SRAM upper edges sit this far above a multiple of the grid step
+set flow(macro_edge_step) 6.9
+set flow(macro_edge_offset) 0.8
+set flow(tap_distance) 14
+# Pin groups by edge of the die
+set flow(pin_edges) {
+  {fp_*} top
+  {ln_* bypass_in*} left
+  {px_* bypass_out*} right
+  {apb_* pclk clk rst_n presetn scan_* test_mode} bottom
+}
+set flow(pin_layer_horizontal) met3
+set flow(pin_layer_vertical) met2
+set flow(min_routing_layer) met1
+set flow(max_routing_layer) met4
+
+# Power grid
+set flow(rail_width) 0.48
+set flow(met4_strap_width) 1.6
+set flow(met4_strap_pitch) 150.0
+set flow(met5_strap_width) 1.6
+set flow(met5_strap_pitch) 69.0
+
+# Global placement
+set flow(place_density) 0.60
+set flow(place_seed) 1
+
+# Scan
+set flow(scan_chains_core) 8
+set flow(scan_chains_apb) 1
+set flow(scan_band_height) 40.0
+set flow(scan_flop_map) {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+  sky130_fd_sc_hd__dfbbp_1 sky130_fd_sc_hd__sdfbbp_1
+  sky130_fd_sc_hd__dfrbp_1 sky130_fd_sc_hd__sdfrbp_1
+  sky130_fd_sc_hd__dfrbp_2 sky130_fd_sc_hd__sdfrbp_2
+  sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
+  sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
+  sky130_fd_sc_hd__dfsbp_1 sky130_fd_sc_hd__sdfsbp_1
+  sky130_fd_sc_hd__dfsbp_2 sky130_fd_sc_hd__sdfsbp_2
+  sky130_fd_sc_hd__dfrtn_1 sky130_fd_sc_hd__sdfrtn_1
+  sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__sdfbbn_1
+  sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__sdfbbn_2
+}
+
+# Detailed placement and timing
+set flow(report_corner) ss_100C_1v60

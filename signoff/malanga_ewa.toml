@@ -1,0 +1,63 @@
+# Malanga-EWA, level malanga_ewa: the implementation's part of the sign-off
+include = "signoff/malanga_ewa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/malanga_ewa/1_synth.v"
+def = "build/malanga_ewa/7_detail_place.def"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/clocks_func.sdc", "constraints/case_func.sdc", "constraints/environment.sdc",
+       "constraints/ports_func.sdc", "constraints/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clocks_shift.sdc", "constraints/case_shift.sdc", "constraints/environment.sdc",
+       "constraints/ports_shift.sdc", "constraints/crossings.sdc"]
+
+# line banks
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[timing.macro_pin]]
+name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
+reason = "the SRAM's Liberty limits the slew at its address and mask pins to 0.04 ns, which no cell can drive; these pins are held to the SDC's max transition instead"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the nine chains are stitched by placement; scan_out is tied low in the RTL"
+
+# crossings between pclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset port, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset port, released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the ports straight to the flops, held inactive during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge_n", "u_config_cdc.load_wanted", "u_config_cdc.request", "u_config_cdc.status"]
+reason = "handshake request, acknowledge and load request, and the sticky status levels, each through ewa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.snapshot_settings", "u_config_cdc.snapshot_clear"]
+reason = "the snapshot is frozen while the request is high, and the core copies it only after the synchronized request"
