@@ -1,4 +1,4 @@
-# Malanga-EWA: synthesis and layout through detailed placement
+# Malanga-EWA: synthesis, layout, GDS and views
 
 DESIGN := malanga_ewa
 BUILD_DIR ?= build/$(DESIGN)
@@ -22,9 +22,8 @@ SDC_FUNC := constraints/clocks_func.sdc constraints/case_func.sdc constraints/en
             constraints/ports_func.sdc constraints/crossings.sdc
 SDC_SHIFT := constraints/clocks_shift.sdc constraints/case_shift.sdc constraints/environment.sdc \
              constraints/ports_shift.sdc constraints/crossings.sdc
-# The flow leaves scan_en and test_mode free, so that shift paths are
-# repaired together with the functional ones.
-SDC_FLOW := constraints/clocks_func.sdc constraints/environment.sdc \
+# The layout's own case values for the test pins
+SDC_FLOW := constraints/clocks_func.sdc constraints/case_flow.sdc constraints/environment.sdc \
             constraints/ports_func.sdc constraints/crossings.sdc
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -52,12 +51,22 @@ SCAN_SWAP_KEY := $(call content_key,$(POWER_GRID_KEY),flow/scan_swap.tcl)
 GLOBAL_PLACE_KEY := $(call content_key,$(SCAN_SWAP_KEY),flow/global_place.tcl)
 SCAN_STITCH_KEY := $(call content_key,$(GLOBAL_PLACE_KEY),flow/scan_stitch.tcl)
 DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
+CLOCK_TREE_KEY := $(call content_key,$(DETAIL_PLACE_KEY),flow/clock_tree.tcl)
+GLOBAL_ROUTE_KEY := $(call content_key,$(CLOCK_TREE_KEY),flow/global_route.tcl)
+DETAIL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl)
+FILL_KEY := $(call content_key,$(DETAIL_ROUTE_KEY),flow/fill.tcl)
+FINAL_KEY := $(call content_key,$(FILL_KEY),flow/final.tcl)
+GDS_KEY := $(call content_key,$(FINAL_KEY),flow/gds.py)
+VIEWS_KEY := $(call content_key,$(FINAL_KEY),flow/views.tcl)
 
 SRAM_LIB := $(BUILD_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 NETLIST := $(BUILD_DIR)/1_synth.v
 PLACED_DEF := $(BUILD_DIR)/7_detail_place.def
+FINAL_DIR := $(BUILD_DIR)/final
 
-LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_SRAM_LIB=$(SRAM_LIB) \
+LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_SRAM_LIB=$(SRAM_LIB) FLOW_SRAM_LEF=$(SRAM_LEF) \
+             FLOW_FINAL_DIR=$(FINAL_DIR) \
              FLOW_SDC="$(SDC_FLOW)" FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(REPORTS) \
              FLOW_PIN_REGIONS=$(BUILD_DIR)/pin_regions.tcl \
              FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt
@@ -74,16 +83,19 @@ define layout_stage
 	@touch $@
 endef
 
-.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place picture \
+.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
+        global_route route fill final gds views handoff picture \
         check-floorplan test-floorplan-check signoff-early clean
 
 all: place
+
+handoff: gds views
 
 # Run-time copy of the SRAM view
 $(STAMPS)/kit.$(KIT_KEY):
 	@mkdir -p $(STAMPS)
 	@rm -f $(STAMPS)/kit.*
-	tclsh flow/sram_views.tcl $(SRAM_LIB)
+	tclsh flow/sram_views.tcl $(SRAM_LIB) $(SRAM_LEF)
 	@touch $@
 
 # Synthesis
@@ -120,6 +132,49 @@ $(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY): $(STAMPS)/6_scan_stitch.$(SCAN_STI
 	$(call layout_stage,detail_place,$(BUILD_DIR)/6_scan_stitch.odb,7_detail_place)
 	@cat $(REPORTS)/placed_summary.rpt
 
+$(STAMPS)/8_clock_tree.$(CLOCK_TREE_KEY): $(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY)
+	$(call layout_stage,clock_tree,$(BUILD_DIR)/7_detail_place.odb,8_clock_tree)
+	@cat $(REPORTS)/clock_tree_summary.rpt
+
+$(STAMPS)/9_global_route.$(GLOBAL_ROUTE_KEY): $(STAMPS)/8_clock_tree.$(CLOCK_TREE_KEY)
+	$(call layout_stage,global_route,$(BUILD_DIR)/8_clock_tree.odb,9_global_route)
+	@cat $(REPORTS)/global_route_summary.rpt
+
+$(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY): $(STAMPS)/9_global_route.$(GLOBAL_ROUTE_KEY)
+	$(call layout_stage,detail_route,$(BUILD_DIR)/9_global_route.odb,10_detail_route)
+
+$(STAMPS)/11_fill.$(FILL_KEY): $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY)
+	$(call layout_stage,fill,$(BUILD_DIR)/10_detail_route.odb,11_fill)
+
+$(STAMPS)/12_final.$(FINAL_KEY): $(STAMPS)/11_fill.$(FILL_KEY)
+	$(call layout_stage,final,$(BUILD_DIR)/11_fill.odb,12_final)
+	@cat $(REPORTS)/final_summary.rpt
+
+# GDS from the final DEF, with the cells' and the SRAM's own layouts
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+            $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/12_final.$(FINAL_KEY)
+	@rm -f $(STAMPS)/gds.*
+	python3 flow/gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF)) \
+	  --cells $(CELL_GDS) --out $(FINAL_DIR)/$(DESIGN).gds > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+	@touch $@
+
+# Liberty at each corner, each in a session of its own, and the LEF abstract
+$(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/12_final.$(FINAL_KEY)
+	@rm -f $(STAMPS)/views.*
+	@for corner in slow typical fast; do \
+	  echo "views: $$corner"; \
+	  $(LAYOUT_ENV) FLOW_VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
 synth: $(STAMPS)/1_synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
 power_grid: $(STAMPS)/3_power_grid.$(POWER_GRID_KEY)
@@ -127,6 +182,13 @@ scan_swap: $(STAMPS)/4_scan_swap.$(SCAN_SWAP_KEY)
 global_place: $(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY)
 scan_stitch: $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY)
 place: $(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY)
+clock_tree: $(STAMPS)/8_clock_tree.$(CLOCK_TREE_KEY)
+global_route: $(STAMPS)/9_global_route.$(GLOBAL_ROUTE_KEY)
+route: $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY)
+fill: $(STAMPS)/11_fill.$(FILL_KEY)
+final: $(STAMPS)/12_final.$(FINAL_KEY)
+gds: $(STAMPS)/gds.$(GDS_KEY)
+views: $(STAMPS)/views.$(VIEWS_KEY)
 
 # Pictures of the floorplan and of the placed layout
 picture: place
@@ -158,3 +220,8 @@ signoff-early: place
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# Table package of the datapath, generated from the reference model
+.PHONY: tables
+tables:
+	python3 model/gen_tables.py

@@ -115,7 +115,9 @@ Registers
 =========
 
 APB accesses take no wait states: ``apb_pready`` is high in every access
-phase while ``presetn`` is high. Addresses are byte addresses of 32-bit
+phase once the APB side is out of reset. That side leaves reset two
+``pclk`` edges after ``presetn`` rises, and an access in those cycles
+waits with ``apb_pready`` low. Addresses are byte addresses of 32-bit
 registers and bits 1:0 are ignored. An access at 0x1C or above returns
 ``apb_pslverr`` high, reads zero and writes nothing.
 
@@ -131,7 +133,7 @@ offset  register          access  reset      fields
 0x18    ``LOAD``          RO      0          0 ``BUSY``: a change is not yet loaded in the core
 ======  ================  ======  =========  =================================================
 
-Unused bits read zero. ``LINE_WORDS`` of 0 acts as 256.
+Unused bits read zero. ``LINE_WORDS`` of 0, or above 256, acts as 256.
 
 ``STATUS`` bits:
 
@@ -145,7 +147,7 @@ bit  name              set when
 ===  ================  ==========================================================
 
 A status bit reads one about three ``pclk`` cycles after its event in the
-core. A write of one to a bit clears it once the following configuration
+core. A core reset clears the bits, and an APB reset does not. A write of one to a bit clears it once the following configuration
 load reaches the core.
 
 Where requests meet
@@ -172,7 +174,7 @@ status event and its clear          When a clear and an event of the same bit me
 two APB accesses                    APB serializes them. A read of ``STATUS`` returns the synchronized core bits.
 core reset and traffic              Links go quiet (``fp_ready``, ``ln_ready``, ``px_valid`` low). Footprints
                                     and pixels in flight are lost. After release, ``fp_ready`` waits for a
-                                    configuration load, the writer drops words until ``ln_sof``, and footprints
+                                    configuration load (``ln_ready`` too), the writer drops words until ``ln_sof``, and footprints
                                     return black until the start-of-field footprint. The APB side and the bypass
                                     are not affected.
 APB reset and traffic               Registers return to their defaults and a load follows. Pixels keep flowing

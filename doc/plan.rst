@@ -89,19 +89,25 @@ Chroma shift
 ------------
 
 Chroma samples of one kind lie two luma positions apart, so a small
-ellipse that always finds a luma sample can miss every chroma sample and
-return black chroma. The chroma weights therefore use the radius divided by
-2^n, where n is the smallest value from 0 to 4 for which
+ellipse that finds a luma sample can miss every chroma sample and return
+black chroma. The chroma weights therefore use Q divided by 2^n, where n is
+the smallest value from 0 to 4 for which
 
 .. code-block:: text
 
    M = A' + (|B'| >> 1) + (C' >> 2)  <  2^(11 + n)
 
 M bounds Q' at one sample and half a line from the center, the farthest
-that the nearest chroma sample of either kind can be. The chroma radius
-there is below 2, half the table's reach, so that sample always gets a
-weight. For example a circle of radius 1.0 (A = C = 1) has M = 1280 and
-n = 0, and a circle of radius 0.5 (A = C = 4) has M = 5120 and n = 2.
+that the nearest chroma sample of either kind can be. Q' / 2^n there is
+below 2, half the table's reach of 4, so that sample always gets a weight.
+For example the circle A = C = 1 (radius 2) has M = 1280 and n = 0, and
+the circle A = C = 4 (radius 1) has M = 5120 and n = 2.
+
+Luma has no such shift. A circle with A' = C' above 8192 (A = C above 8 at
+a sharpness of 1.0) centered halfway between samples and lines has no luma
+sample with Q' below 4, so its luma weight sum is zero and it returns black
+luma with ``ZERO_WEIGHT`` set. The address generator must not send
+footprints that small.
 
 Rows and columns of the ellipse
 -------------------------------
@@ -135,7 +141,7 @@ Boxes
 Each kind (luma, chroma) has a box of rows and of word columns, found from
 its own center (u16, v16), its h2 values and the settings.
 
-Rows. With ``BOX.ROWS`` = R (1 to 8), the candidate lines are
+Rows. With ``BOX.ROWS`` = R (1 to ``ROWS``), the candidate lines are
 fv - floor((R - 1) / 2) to fv + floor(R / 2). For R = 8 these are fv - 3
 to fv + 4. The box rows are the candidates inside the ellipse that also lie
 between ``LINES.FIRST`` and ``LINES.LAST``.
@@ -144,7 +150,8 @@ Columns. The candidate positions are fu - 4 to fu + 5, and the box takes
 the interval [xl, xr] of those inside the ellipse. For luma the word of
 position x is floor(x / 3). For chroma of kind K (0 for Cb, 1 for Cr),
 position x holds component x + K of the chroma half, whose word is
-floor((x + K) / 3). With ``BOX.WORDS`` = W (1 to 3) and cw the word of fu,
+floor((x + K) / 3). With ``BOX.WORDS`` = W (1 to 3) and cw the word of position fu
+(floor(fu / 3) for luma, floor((fu + K) / 3) for chroma of kind K),
 the box words are
 
 .. code-block:: text
@@ -211,7 +218,7 @@ accumulator to address a sine table:
    GAUSS[i] = round(255 * 2^(-(2 i + 1) / 16)),  i = 0 to 63
 
 It runs from 244 down to 1, so every tap inside the ellipse has a weight of
-at least 1. The radius 4 edge of the ellipse is at exp(-5.5) of the peak.
+at least 1. The edge of the ellipse (Q' = 4) is at exp(-5.5) of the peak.
 
 Sums and normalization
 ----------------------
@@ -281,7 +288,7 @@ Because the window only moves when the footprint at the head of the link
 needs a newer line, the window seen by each footprint follows from the
 footprint sequence and the field lengths alone: after accepting a
 footprint whose newest needed line is L, the window holds the lines
-max(0, N - 7) to N of its field, where N is the largest line needed so far
+max(0, N - ROWS + 1) to N of its field, where N is the largest line needed so far
 in the field (capped at the field's last line), and no line is ever
 skipped. The reference model computes it so.
 
@@ -310,14 +317,20 @@ Fields
 Line length
 -----------
 
-A line ends at the word that carries ``ln_eol``. ``COLUMNS.LAST`` must be
-below ``LINE_WORDS``, because bank words that the current line did not
-write hold whatever an earlier line left there. When that word is not word
-2 * ``LINE_WORDS`` - 1 of the line, the status bit ``LINE_LENGTH`` is set,
-and the line is kept as it came. Words past the chroma half wrap within
-addresses 256 to 511. A word with ``ln_sof`` starts line 0 of a new field
-even in the middle of a line, and the cut line is dropped with
+A line ends at the word that carries ``ln_eol``. When that word is not
+word 2 * ``LINE_WORDS`` - 1 of the line, the status bit ``LINE_LENGTH`` is
+set, and the line is kept as it came. Words past the chroma half wrap
+within addresses 256 to 511. A word with ``ln_sof`` starts line 0 of a new
+field even in the middle of a line, and the cut line is dropped with
 ``LINE_LENGTH`` set.
+
+The check applies to every line from the first ``ln_sof`` after a core
+reset, including old-field lines that the writer drops while a
+start-of-field footprint waits, so the status does not depend on timing.
+Words dropped after a core reset and before ``ln_sof`` are not checked.
+
+``COLUMNS.LAST`` must be below ``LINE_WORDS``, because bank words that the
+current line did not write hold whatever an earlier line left there.
 
 Configuration
 =============
@@ -333,7 +346,7 @@ change while the request is high. The core copies the snapshot into its
 staged set when it sees the request, then raises the acknowledge. Each
 footprint takes the staged set at acceptance, so no footprint sees a mix of
 old and new settings. The line writer takes ``LINE_WORDS`` from the staged
-set at the start of each line.
+set at the first word of each line.
 
 Status bits are sticky in the core and cross to ``pclk`` as levels through
 two-flop synchronizers, because a one-cycle event at 81 MHz would miss a
@@ -388,16 +401,23 @@ Each reset is asserted asynchronously and released through its own
 synchronizer.
 
 * A core reset (``rst_n``) alone empties the window, the walker, the
-  pipeline and the FIFO, and holds ``fp_ready``, ``ln_ready`` and
-  ``px_valid`` low. After it, ``fp_ready`` stays low until the first
-  configuration load completes. The line writer then drops words until one
-  carries ``ln_sof``, and footprints without the start-of-field flag are
-  accepted and return black, with no status, until one carries it. A core
+  pipeline and the FIFO, clears the status bits, and holds ``fp_ready``,
+  ``ln_ready`` and ``px_valid`` low. After it, ``fp_ready`` and
+  ``ln_ready`` stay low until the first configuration load completes,
+  because the writer needs ``LINE_WORDS``. The line writer then drops words
+  until one carries ``ln_sof``, and footprints without the start-of-field
+  flag are accepted and return black, with no status, until one carries
+  it. These black footprints take no part in the Cb/Cr pairing. A core
   reset in mid-field therefore recovers at the next field.
 * An APB reset (``presetn``) alone returns the registers to their defaults
   and starts a load, so that footprints accepted after that load take the
   defaults. Footprints already accepted keep their settings. A handshake
   cut by the reset never loads a mix, because the snapshot is not reset.
+  The status bits live in the core and are not cleared, and ``STATUS``
+  shows them again about three ``pclk`` cycles after the reset ends. The
+  APB side leaves reset two ``pclk`` edges after ``presetn`` rises and
+  holds ``apb_pready`` low until then, so an access in those cycles
+  waits.
 * The bypass registers have no reset, so the fill-and-key bus keeps its two
   cycles of latency through a core reset.
 

@@ -336,12 +336,13 @@ def _sums(field, present, ellipse, box, shift, kind):
                     if position % 2 != kind:
                         continue
                     position -= kind
-                # A word that this line did not write holds an older line's data.
+                weight = ellipse.weight(position, y, shift)
+                sums.weight += weight
+                # A word that this line did not write holds an older line's
+                # data, so only the weight is known.
                 if word is None:
                     sums.undefined = True
                     continue
-                weight = ellipse.weight(position, y, shift)
-                sums.weight += weight
                 sums.product += weight * ((word >> (10 * component)) & 0x3FF)
     return sums
 
