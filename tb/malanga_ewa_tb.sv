@@ -661,6 +661,20 @@ module malanga_ewa_tb;
 
   // Signals change 1 ns after a pclk edge and are sampled in the middle of
   // the access phase, which keeps the master free of races with the design.
+  // APB side's reset release: pready may stay low for two pclk edges after presetn rises
+  int pclk_edges_since_release = 0;
+  logic apb_side_out_of_reset;
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      pclk_edges_since_release <= 0;
+    end else if (pclk_edges_since_release < 10) begin
+      pclk_edges_since_release <= pclk_edges_since_release + 1;
+    end
+  end
+
+  assign apb_side_out_of_reset = pclk_edges_since_release >= 2;
+
   task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
     #1;
@@ -673,6 +687,9 @@ module malanga_ewa_tb;
     #1;
     apb_penable = 1;
     @(negedge pclk);
+    while (apb_pready === 1'b0 && !apb_side_out_of_reset) begin
+      @(negedge pclk);
+    end
     if (apb_pready !== 1'b1) begin
       fail($sformatf("APB %s of 0x%h: apb_pready %b in the access phase", write ? "write" : "read",
                      address, apb_pready));
