@@ -32,7 +32,15 @@ set_keep_registers
 # optimised across them.
 set_keep_hierarchy -all -across
 
-read_rtl -top $::env(SYNTH_TOP) {*}$rtl_files
+# Parameter overrides, for the size trials of ROWS only
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$rtl_files
 link_design
 
 # Clock gates are instantiated through their wrapper and must stay as written
