@@ -127,13 +127,14 @@ offset  register          access  reset      fields
 0x00    ``SHARPNESS``     RW      0x40       7:0 scale of A, B and C, 6 fraction bits
 0x04    ``COLUMNS``       RW      0x00EF0000 7:0 ``FIRST``, 23:16 ``LAST`` active word column
 0x08    ``LINES``         RW      0x011F0000 10:0 ``FIRST``, 26:16 ``LAST`` active line
-0x0C    ``BOX``           RW      0x00000207 2:0 ``ROWS`` - 1, 9:8 ``WORDS`` - 1 (3 reads as 3, acts as 2)
+0x0C    ``BOX``           RW      0x00000206 2:0 ``ROWS`` - 1, 9:8 ``WORDS`` - 1 (3 reads as 3, acts as 2)
 0x10    ``LINE_WORDS``    RW      0xF0       8:0 words in each half of a line, 1 to 256
 0x14    ``STATUS``        RW1C    0          sticky events, write one to clear
 0x18    ``LOAD``          RO      0          0 ``BUSY``: a change is not yet loaded in the core
 ======  ================  ======  =========  =================================================
 
-Unused bits read zero. ``LINE_WORDS`` of 0, or above 256, acts as 256.
+Unused bits read zero. ``BOX.ROWS`` above the block's ``ROWS`` (7) acts as
+``ROWS``. ``LINE_WORDS`` of 0, or above 256, acts as 256.
 
 ``STATUS`` bits:
 

@@ -6,7 +6,7 @@ Malanga-EWA is the elliptical weighted-average antialiasing prefilter of the
 SD DVE processor. For each output pixel the address generator sends a
 footprint: a source-space center and the three coefficients of an ellipse,
 already projected through the local Jacobian. The block reads the source
-samples under the ellipse from nine line banks, weights each sample by a
+samples under the ellipse from eight line banks, weights each sample by a
 Gaussian of its elliptical radius, and divides the weighted sum by the
 weight sum. It runs on one core clock of 81 MHz (12.35 ns) on sky130hd and
 delivers one 4:2:2 pixel every six cycles or better, which is
@@ -28,13 +28,15 @@ word i of the luma half at bank address i and word i of the chroma half at
 address 256 + i, so one 512x32 bank holds one line of up to 768 samples of
 each kind. SD needs 240 words of each.
 
-Nine banks form a ring. One bank is being written and the other eight hold
-up to eight complete lines of the current field, which we call the window.
+``ROWS`` + 1 banks form a ring, where ``ROWS`` is the number of rows walked
+in parallel. The trial synthesis set ``ROWS`` to 7 (see ``runs/``), so there
+are eight banks. One bank is being written and the other seven hold up to
+seven complete lines of the current field, which we call the window.
 For each footprint the setup unit scales the coefficients, finds the rows
 and word columns that the ellipse covers, and seeds the radius recurrence
 of each lane. The walker then reads one word column per cycle from all
-eight window banks, luma columns first and chroma columns second. Each of
-the 24 lanes (8 rows by 3 samples) steps its radius, looks up a weight,
+seven window banks, luma columns first and chroma columns second. Each of
+the 21 lanes (7 rows by 3 samples) steps its radius, looks up a weight,
 and multiplies its sample by it. Adder trees and accumulators sum the
 products and the weights of every column. The normalizer divides the two
 sums, once for luma and once for chroma, and the pixel leaves through a
@@ -142,8 +144,8 @@ Each kind (luma, chroma) has a box of rows and of word columns, found from
 its own center (u16, v16), its h2 values and the settings.
 
 Rows. With ``BOX.ROWS`` = R (1 to ``ROWS``), the candidate lines are
-fv - floor((R - 1) / 2) to fv + floor(R / 2). For R = 8 these are fv - 3
-to fv + 4. The box rows are the candidates inside the ellipse that also lie
+fv - floor((R - 1) / 2) to fv + floor(R / 2). For R = 7 these are fv - 3
+to fv + 3, and for R = 8 (with ``ROWS`` at 8) fv - 3 to fv + 4. The box rows are the candidates inside the ellipse that also lie
 between ``LINES.FIRST`` and ``LINES.LAST``.
 
 Columns. The candidate positions are fu - 4 to fu + 5, and the box takes
@@ -224,7 +226,8 @@ Sums and normalization
 ----------------------
 
 For each kind, W is the sum of the weights of its taps (at most
-72 x 255 = 18,360, 15 bits) and P the sum of weight times sample (25 bits).
+9 ``ROWS`` x 255, which is 16,065 at ``ROWS`` = 7 and fits 15 bits even at
+``ROWS`` = 8) and P the sum of weight times sample (25 bits).
 The result is black when W = 0 (Y = 64, C = 512). Otherwise:
 
 .. code-block:: text
@@ -242,7 +245,8 @@ R approximates 2^30 / Wn by a table of value and slope. The relative error
 of R is below 1.2e-4, so P / W comes back to within half a step of the
 exact quotient plus 0.13 for any 10-bit sample. In particular a flat field
 of any value p returns p exactly, for every possible weight sum. The model
-tests check that for all 18,360 weight sums and all 1024 values.
+tests check that for every weight sum up to 18,360 (the bound at ``ROWS``
+= 8) and all 1024 values.
 
 The zero-weight status bit is set when a kind's box is not empty and its
 weight sum is zero.
@@ -259,7 +263,7 @@ Window and admission
 ====================
 
 Lines are numbered from the word that carries ``ln_sof``, which is line 0
-of a field. The window holds the newest lines received, up to eight, each
+of a field. The window holds the newest lines received, up to ``ROWS``, each
 of the current field. It moves on demand only: the line writer fills the
 write bank and then holds the completed line there, with ``ln_ready`` low,
 until a footprint needs that line or a later one. Then, once no accepted
@@ -292,10 +296,10 @@ max(0, N - ROWS + 1) to N of its field, where N is the largest line needed so fa
 in the field (capped at the field's last line), and no line is ever
 skipped. The reference model computes it so.
 
-With an 8-line window and an ellipse four rows high, v can fall by about
-four lines along an output line before rows start to leave the window.
-This bounds the rotation that the block serves to about 0.3 degrees at 1:1
-(four lines over 720 samples).
+With a 7-line window and an ellipse four rows high, v can fall by about
+three lines along an output line before rows start to leave the window.
+This bounds the rotation that the block serves to about 0.24 degrees at 1:1
+(three lines over 720 samples).
 
 Fields
 ------
@@ -443,7 +447,7 @@ module                                       function
 ``ewa_walker``                               window state, column loop, bank addresses
 ``ewa_line_writer``                          line link, write bank, line counts, fields
 ``ewa_line_bank``                            SRAM wrapper and read capture
-``ewa_tap_array``, ``ewa_tap_lane``          compaction, 24 lanes, adder trees, sums
+``ewa_tap_array``, ``ewa_tap_lane``          compaction, 21 lanes, adder trees, sums
 ``ewa_normalizer``                           reciprocal and division
 ``ewa_pixel_fifo``                           output FIFO and credits
 ``ewa_apb_regs``, ``ewa_config_cdc``         registers and the handshake into the core
@@ -468,8 +472,8 @@ pins.
 
 Four banks stand in a north row, mirrored (MX) so that their read pins
 face south, and four in a south row (R0) with their read pins facing
-north. The ninth bank stands at the west end of the middle band, beside
-the line input. Macros are never turned by 90 degrees. Write ports face
+north. With ``ROWS`` at 8, a ninth bank would stand at the west end of the
+middle band, beside the line input. Macros are never turned by 90 degrees. Write ports face
 the outer edges, where a channel free of standard cells carries the write
 bus from the line writer. The tap array sits at the centroid of the read
 pins in the middle of the band, setup and the walker west of it under the
@@ -477,9 +481,11 @@ footprint pins, and the normalizer and output FIFO east of it beside the
 pixel pins. The bypass runs along the band with its first stage at the
 west edge and its second at the east edge.
 
-Pins: footprint link on the north edge; line link and ``bypass_in`` on the
-west; pixel link and ``bypass_out`` on the east; APB, clocks, resets and
-scan on the south. Signals use li1 to met4, and the grid is met1 rails,
+The footprint link enters on the north edge between the first and third
+north banks, and APB, clocks, resets and scan on the south edge in the same
+span. The line link enters on the west edge in the upper half of the band,
+and ``bypass_in`` below it, in the lower half, where the bypass corridor
+runs east to the pixel link and ``bypass_out`` on the east edge. Signals use li1 to met4, and the grid is met1 rails,
 vertical met4 straps and horizontal met5 straps. The met5 straps cross the
 macros and are the block's supply pins.
 

@@ -31,7 +31,9 @@ BLACK_LUMA = 64
 BLACK_CHROMA = 512
 BLACK = BLACK_CHROMA << 10 | BLACK_LUMA
 
-WINDOW_LINES = 8
+# rows walked in parallel, the RTL's ROWS, and so the lines in the window
+ROWS = 7
+WINDOW_LINES = ROWS
 CHROMA_BASE = 256
 COEFFICIENT_MAX = 16383
 COEFFICIENT_MIN = -16384
@@ -70,7 +72,7 @@ class Settings:
     col_last: int = 239
     line_first: int = 0
     line_last: int = 287
-    box_rows: int = 8
+    box_rows: int = ROWS
     box_words: int = 3
     line_words: int = 240
 
@@ -81,7 +83,7 @@ class Settings:
             0x00: 0x40,
             0x04: 0x00EF0000,
             0x08: 0x011F0000,
-            0x0C: 0x00000207,
+            0x0C: 0x00000200 | (ROWS - 1),
             0x10: 0xF0,
         }
         values = dict(defaults)
@@ -96,9 +98,9 @@ class Settings:
             col_last=(columns >> 16) & 0xFF,
             line_first=lines & 0x7FF,
             line_last=(lines >> 16) & 0x7FF,
-            box_rows=(box & 0x7) + 1,
+            box_rows=min((box & 0x7) + 1, ROWS),
             box_words=min((box >> 8) & 0x3, 2) + 1,
-            line_words=line_words if line_words else 256,
+            line_words=min(line_words, 256) if line_words else 256,
         )
 
 

@@ -10,7 +10,9 @@
 // load.
 module ewa_apb_regs
   import ewa_pkg::*;
-(
+#(
+  parameter int ROWS = 7
+) (
   input  logic                   pclk,
   input  logic                   apb_rst_n,
 
@@ -73,7 +75,7 @@ module ewa_apb_regs
       column_last  <= 8'hEF;
       line_first   <= 11'h000;
       line_last    <= 11'h11F;
-      box_rows_m1  <= 3'h7;
+      box_rows_m1  <= 3'(ROWS - 1);
       box_words_m1 <= 2'h2;
       line_words   <= 9'h0F0;
     end else if (write_access) begin

@@ -8,7 +8,9 @@
 // in the core and cross to pclk as levels.
 module ewa_config_cdc
   import ewa_pkg::*;
-(
+#(
+  parameter int ROWS = 7
+) (
   // APB side
   input  logic                   pclk,
   input  logic                   apb_rst_n,
@@ -33,7 +35,7 @@ module ewa_config_cdc
     col_last:     8'hEF,
     line_first:   11'h000,
     line_last:    11'h11F,
-    box_rows_m1:  3'h7,
+    box_rows_m1:  3'(ROWS - 1),
     box_words_m1: 2'h2,
     line_words:   9'h0F0
   };

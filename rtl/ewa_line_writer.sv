@@ -10,7 +10,7 @@
 module ewa_line_writer
   import ewa_pkg::*;
 #(
-  parameter int ROWS = 8
+  parameter int ROWS = 7
 ) (
   input  logic                clk,
   input  logic                rst_n,

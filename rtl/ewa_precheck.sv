@@ -12,7 +12,7 @@ module ewa_precheck
   import ewa_pkg::*;
   import ewa_tables_pkg::*;
 #(
-  parameter int ROWS = 8
+  parameter int ROWS = 7
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

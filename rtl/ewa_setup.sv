@@ -11,7 +11,7 @@
 module ewa_setup
   import ewa_pkg::*;
 #(
-  parameter int ROWS = 8
+  parameter int ROWS = 7
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,

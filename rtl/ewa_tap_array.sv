@@ -9,7 +9,7 @@
 module ewa_tap_array
   import ewa_pkg::*;
 #(
-  parameter int ROWS = 8
+  parameter int ROWS = 7
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

@@ -1,6 +1,6 @@
 // Malanga-EWA elliptical weighted-average prefilter
 module malanga_ewa #(
-  parameter int ROWS = 8
+  parameter int ROWS = 7
 ) (
   // core clock and reset
   input  logic        clk,
@@ -84,7 +84,9 @@ module malanga_ewa #(
   logic                   config_load;
   logic                   config_loaded;
 
-  ewa_apb_regs u_apb_regs (
+  ewa_apb_regs #(
+    .ROWS (ROWS)
+  ) u_apb_regs (
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .apb_psel          (apb_psel),
@@ -102,7 +104,9 @@ module malanga_ewa #(
     .load_busy         (load_busy)
   );
 
-  ewa_config_cdc u_config_cdc (
+  ewa_config_cdc #(
+    .ROWS (ROWS)
+  ) u_config_cdc (
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .register_settings (register_settings),

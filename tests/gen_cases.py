@@ -10,7 +10,7 @@ Runs and the review findings they cover:
 
     run           covers
     ------------  ----------------------------------------------------------------
-    workload      sustained worst footprints (3 + 3 words, 8 rows) back to back,
+    workload      sustained worst footprints (3 + 3 words, ROWS rows) back to back,
                   cycles per pixel, latency and bypass figures; R8 latency figure
     flat          R9 flat fields (black, white, mid grey, 0, 1023) for footprint
                   sizes from 0.5 samples to the clamps; small chroma ellipse on
@@ -28,7 +28,8 @@ Runs and the review findings they cover:
                   CHROMA_ORDER; Cr with the Cb ellipse and small chroma ellipses
                   on random content
     settings      R10 every setting changed in mid-stream, register map, slave
-                  errors, LINE_WORDS changes (0 acting as 256) between fields
+                  errors, LINE_WORDS changes (0 acting as 256) between fields;
+                  BOX.ROWS above ROWS acting as ROWS
     status        R12 each status event raised once, read over APB and cleared;
                   LINE_LENGTH for short, long and cut lines
     core_reset    core reset alone in mid-traffic with transfers offered in the
@@ -37,8 +38,8 @@ Runs and the review findings they cover:
     apb_reset     APB reset alone in mid-traffic with an access in the first
                   pclk cycle after it; APB reset during a configuration load
                   (SD line length, because the reset restores the defaults)
-    sd_rotation   R4 at SD size, v falling by four lines along a 720-sample line;
-                  R1 with the line source sending a word every cycle
+    sd_rotation   R4 at SD size, v falling by ROWS - 4 lines along a 720-sample
+                  line; R1 with the line source sending a word every cycle
 
 R11 (reset synchronizers in scan) is covered by the scan shift simulation and
 R13 by the floorplan check, not by this testbench.
@@ -67,7 +68,11 @@ LINE_WORDS = 0x10
 STATUS = 0x14
 LOAD = 0x18
 
-DEFAULTS = {SHARPNESS: 0x40, COLUMNS: 0x00EF0000, LINES: 0x011F0000, BOX: 0x207, LINE_WORDS: 0xF0}
+# BOX with ROWS rows and three words, its reset value
+BOX_FULL = 0x200 | (ewa.ROWS - 1)
+
+DEFAULTS = {SHARPNESS: 0x40, COLUMNS: 0x00EF0000, LINES: 0x011F0000, BOX: BOX_FULL,
+            LINE_WORDS: 0xF0}
 WRITABLE = {SHARPNESS: 0xFF, COLUMNS: 0x00FF00FF, LINES: 0x07FF07FF, BOX: 0x307, LINE_WORDS: 0x1FF}
 
 # APB program operations, as decoded by the testbench
@@ -94,6 +99,10 @@ UNLIMITED = 0x7FFFFFFF
 EVENT_WINDOW = 8
 MID_RESET_WINDOW = 4
 STATUS_ALL = 0xF
+
+# lines that v may fall along an output line while an ellipse four rows high
+# keeps every row in the window
+SERVED_FALL = ewa.WINDOW_LINES - 4
 
 
 class CaseError(Exception):
@@ -736,7 +745,7 @@ def raster(case, lines, columns, mapping, jacobian, sof=True, pairs=True):
 def workload():
     case = Case("workload", 101, workload=True)
     line_words = 12
-    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 15 << 16, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 15 << 16, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     case.add_field(picture("random", 16, line_words, case.rng))
     rng = case.rng
@@ -752,7 +761,9 @@ def workload():
             flags |= ewa.FLAG_END_OF_LINE
         fp = footprint(u, v, a, c, b, cr=index % 2, flags=flags)
         boxes = ewa.precheck(fp, ewa.Settings.from_registers(case.registers))
-        if len(boxes.luma.words) != 3 or len(boxes.chroma.words) != 3 or len(boxes.luma.rows) != 8:
+        worst = (len(boxes.luma.words), len(boxes.chroma.words), len(boxes.luma.rows),
+                 len(boxes.chroma.rows)) == (3, 3, ewa.ROWS, ewa.ROWS)
+        if not worst:
             raise CaseError(f"workload footprint {index} is not a worst footprint: {boxes}")
         case.add_footprint(fp)
     case.finish()
@@ -764,7 +775,7 @@ def flat():
     line_words = 6
     lines = 12
     case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: (lines - 1) << 16,
-                BOX: 0x207, LINE_WORDS: line_words})
+                BOX: BOX_FULL, LINE_WORDS: line_words})
     rng = case.rng
     fields = [((64, 512, 512), 0x40), ((940, 512, 512), 0x40), ((512, 512, 512), 0x55),
               ((0, 0, 0), 0x30), ((1023, 1023, 1023), 0x80), ((326, 380, 960), 0x40)]
@@ -820,7 +831,7 @@ def flat():
 def scan():
     case = Case("scan", 103, fp_gap=10, ln_gap=0, px_stall=10, stall_burst=4)
     line_words = 8
-    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 23 << 16, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 23 << 16, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     width = 3 * line_words
     # 1:1, the line source always a line ahead
@@ -848,7 +859,7 @@ def scan():
 def late_lines():
     case = Case("late_lines", 104, fp_gap=0, ln_gap=75, px_stall=0)
     line_words = 4
-    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 63 << 16, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 63 << 16, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     width = 3 * line_words
     # one new line for every footprint
@@ -872,10 +883,10 @@ def late_lines():
 def rotation():
     case = Case("rotation", 105, fp_gap=5, ln_gap=10, px_stall=0)
     line_words = 8
-    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 31 << 16, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 31 << 16, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     width = 3 * line_words
-    for slope in (3.0 / width, -3.0 / width):
+    for slope in (SERVED_FALL / width, -SERVED_FALL / width):
         case.add_field(picture("random", 14, line_words, case.rng))
         angle = math.atan(slope)
         jacobian = ((math.cos(angle), -math.sin(angle)), (math.sin(angle), math.cos(angle)))
@@ -883,7 +894,7 @@ def rotation():
         raster(case, range(8), range(width), lambda x, y, s=slope, o=base: (x, y + o + s * x), jacobian)
         case.check_status(expect=0)
     # beyond the served rotation: rows leave the window
-    slope = -7.0 / width
+    slope = -(SERVED_FALL + 3.0) / width
     case.add_field(picture("random", 14, line_words, case.rng))
     raster(case, range(5), range(width), lambda x, y: (x, y + 7.5 + slope * x), ((1, 0), (0, 1)))
     case.check_status(expect=ewa.STATUS_LATE_ROW)
@@ -896,7 +907,7 @@ def fields():
     line_words = 8
     width = 3 * line_words
     # crop with borders on all four sides
-    case.start({SHARPNESS: 0x40, COLUMNS: 1 | 6 << 16, LINES: 2 | 13 << 16, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: 1 | 6 << 16, LINES: 2 | 13 << 16, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     case.add_field(picture("random", 16, line_words, case.rng))
     raster(case, [y - 2.5 for y in range(0, 20, 2)], range(-3, width + 3, 2),
@@ -931,7 +942,7 @@ def chroma():
     case = Case("chroma", 107, fp_gap=10, ln_gap=10, px_stall=10, stall_burst=3)
     line_words = 8
     width = 3 * line_words
-    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 15 << 16, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 15 << 16, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     # colour bars at unity scale
     case.add_field(picture("bars", 10, line_words, case.rng))
@@ -1000,16 +1011,25 @@ def settings():
     raster(case, range(6, 8), range(width), mapping, jacobian, sof=False)
     case.live_change([("write", LINES, 6 | 12 << 16)])
     raster(case, range(8, 10), range(width), mapping, jacobian, sof=False)
-    case.live_change([("write", SHARPNESS, 0x28), ("write", BOX, 0x206)])
+    case.live_change([("write", SHARPNESS, 0x28), ("write", BOX, BOX_FULL)])
     raster(case, range(10, 12), range(width), mapping, jacobian, sof=False)
 
-    # shorter lines from the next field on
+    # shorter lines from the next field on, and BOX.ROWS written one above ROWS
     line_words = 5
     width = 3 * line_words
     case.quiet_change({LINE_WORDS: line_words, COLUMNS: (line_words - 1) << 16, LINES: 15 << 16,
-                       SHARPNESS: 0x40, BOX: 0x207})
+                       SHARPNESS: 0x40, BOX: 0x200 | ewa.ROWS})
     case.add_field(picture("random", 8, line_words, case.rng))
-    raster(case, range(0, 6), range(width), (lambda x, y: (x, y + 0.75)), ((1, 0), (0, 1)))
+    # Wide footprints whose rows fill the window. Taken as ROWS + 1 rows, each
+    # would need one line too many and lose its top row.
+    for index in range(4):
+        flags = ewa.FLAG_START_OF_FIELD if index == 0 else 0
+        if index == 3:
+            flags |= ewa.FLAG_END_OF_LINE
+        case.add_footprint(footprint(3.0 + 2 * index, 3.5, 0.05, 0.05, 0.0, cr=index % 2,
+                                     flags=flags))
+    raster(case, range(0, 6), range(width), (lambda x, y: (x, y + 0.75)), ((1, 0), (0, 1)),
+           sof=False)
 
     # LINE_WORDS 0 is 256 words
     case.quiet_change({LINE_WORDS: 0, COLUMNS: 255 << 16})
@@ -1025,7 +1045,7 @@ def status():
     case = Case("status", 109, fp_gap=10, ln_gap=10, px_stall=10, stall_burst=3)
     line_words = 6
     width = 3 * line_words
-    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 31 << 16, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 31 << 16, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     rows = picture("random", 24, line_words, case.rng)
     one_to_one = ((1, 0), (0, 1))
@@ -1137,11 +1157,11 @@ def apb_reset():
     raster(case, range(0, 2), range(0, 36), mapping, jacobian)
     # reset in mid-traffic, a write in the first pclk cycle after it
     case.live_change([("apb_reset", 3), ("write", SHARPNESS, 0x48), ("read", COLUMNS, 0x00EF0000),
-                      ("read", LINES, 0x011F0000), ("read", BOX, 0x207), ("read", LINE_WORDS, 0xF0),
+                      ("read", LINES, 0x011F0000), ("read", BOX, BOX_FULL), ("read", LINE_WORDS, 0xF0),
                       ("read", SHARPNESS, 0x48)])
     raster(case, range(2, 5), range(0, 36), mapping, jacobian, sof=False)
     case.live_change([("write", BOX, 0x103), ("wait", 1), ("apb_reset", 4),
-                      ("read", SHARPNESS, 0x40), ("read", BOX, 0x207)])
+                      ("read", SHARPNESS, 0x40), ("read", BOX, BOX_FULL)])
     raster(case, range(5, 8), range(0, 36), mapping, jacobian, sof=False)
     case.finish()
     return case
@@ -1150,11 +1170,12 @@ def apb_reset():
 def sd_rotation():
     case = Case("sd_rotation", 112, fp_gap=0, ln_gap=0, px_stall=0)
     line_words = 240
-    case.start({SHARPNESS: 0x40, COLUMNS: 0x00EF0000, LINES: 0x011F0000, BOX: 0x207,
+    case.start({SHARPNESS: 0x40, COLUMNS: 0x00EF0000, LINES: 0x011F0000, BOX: BOX_FULL,
                 LINE_WORDS: line_words})
     width = 3 * line_words
-    # v falls by four lines along each 720-sample output line, the rotation that the window serves
-    slope = -0.3 * math.pi / 180
+    # v falls by SERVED_FALL lines along each 720-sample output line, the rotation that
+    # the window serves
+    slope = -math.atan(SERVED_FALL / width)
     jacobian = ((math.cos(slope), -math.sin(slope)), (math.sin(slope), math.cos(slope)))
     case.add_field(picture("random", 10, line_words, case.rng))
     raster(case, range(2), range(width), lambda x, y: (x, y + 4.5 + math.tan(slope) * x), jacobian)

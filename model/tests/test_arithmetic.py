@@ -163,3 +163,15 @@ def test_settings_fields():
                                    box_words=3, line_words=256)
     assert em.Settings.from_registers({0x0C: 0x104}).box_words == 2
     assert em.Settings.from_registers({0x0C: 0x104}).box_rows == 5
+
+
+def test_settings_clamps():
+    # BOX.ROWS above ROWS acts as ROWS, and LINE_WORDS above 256 as 256.
+    # Seen to fail with BOX.ROWS taken as written.
+    assert em.Settings.from_registers({}).box_rows == em.ROWS
+    assert em.Settings.from_registers({0x0C: 0x200 | (em.ROWS - 1)}).box_rows == em.ROWS
+    for box in range(em.ROWS - 1, 8):
+        assert em.Settings.from_registers({0x0C: 0x200 | box}).box_rows == em.ROWS, box
+    assert em.Settings.from_registers({0x10: 0x1FF}).line_words == 256
+    assert em.Settings.from_registers({0x10: 0x100}).line_words == 256
+    assert em.Settings.from_registers({0x10: 0xFF}).line_words == 255

@@ -125,12 +125,18 @@ def test_review_case_unit_circle_rows():
 
 
 def test_rows_clamp_and_words():
-    settings = em.Settings(box_rows=8, box_words=3, line_first=0, line_last=287)
-    # A very wide ellipse takes every candidate.
+    settings = em.Settings(box_words=3, line_first=0, line_last=287)
+    assert settings.box_rows == em.ROWS
+    # A very wide ellipse takes every candidate, fv - floor((R - 1) / 2) to
+    # fv + floor(R / 2).
     fp = em.Footprint(u=position(30.5), v=position(100.25), a=fixed(0.01), c=fixed(0.01))
     boxes = em.precheck(fp, settings)
-    assert boxes.luma.rows == tuple(range(97, 105))
+    assert boxes.luma.rows == tuple(range(100 - (em.ROWS - 1) // 2, 101 + em.ROWS // 2))
+    assert len(boxes.luma.rows) == em.ROWS
     assert boxes.luma.words == (9, 10, 11)
+    for rows, first, last in ((1, 100, 100), (2, 100, 101), (7, 97, 103), (8, 97, 104)):
+        boxes = em.precheck(fp, em.Settings(box_rows=rows))
+        assert boxes.luma.rows == tuple(range(first, last + 1)), rows
     narrow = em.Settings(box_rows=3, box_words=1, line_first=98, line_last=100, col_first=0,
                          col_last=9)
     boxes = em.precheck(fp, narrow)

@@ -7,6 +7,10 @@ from helpers import fixed, flat, position
 SOF = em.FLAG_START_OF_FIELD
 EOL = em.FLAG_END_OF_LINE
 
+# candidate rows above and below the center line at BOX.ROWS = ROWS
+ABOVE = (em.ROWS - 1) // 2
+BELOW = em.ROWS // 2
+
 
 def wide(u, v, flags=EOL, **fields):
     """A wide circle that takes every candidate row and three words.
@@ -78,21 +82,22 @@ def test_hand_example_two_taps():
 # Window
 
 def test_window_moves_on_demand():
-    # Seen to fail with a nine-line window.
+    # Seen to fail with a window of ROWS + 1 lines.
     model = ramp_model(30)
     settings = em.Settings()
     assert model.window() == []
     model.accept(wide(20, 2, flags=SOF | EOL), settings)
-    assert model.window() == list(range(0, 7))
+    assert model.window() == list(range(0, 2 + BELOW + 1))
     model.accept(wide(20, 10), settings)
-    assert model.window() == list(range(7, 15))
-    # Needs rows 7 to 14 again, no move.
+    full = list(range(10 - ABOVE, 10 + BELOW + 1))
+    assert len(full) == em.WINDOW_LINES and model.window() == full
+    # Needs the same rows again, no move.
     pixel = model.accept(wide(40, 10.9), settings)
-    assert pixel.status == 0 and model.window() == list(range(7, 15))
-    # Rows 2 to 6 have left the window.
+    assert pixel.status == 0 and model.window() == full
+    # Rows 5 - ABOVE to 9 - ABOVE have left the window.
     pixel = model.accept(wide(20, 5), settings)
     assert pixel.status == em.STATUS_LATE_ROW
-    assert model.window() == list(range(7, 15))
+    assert model.window() == full
 
 
 def test_late_rows_take_no_weight():
@@ -100,7 +105,7 @@ def test_late_rows_take_no_weight():
     model = ramp_model(40)
     settings = em.Settings()
     model.accept(wide(20, 30, flags=SOF | EOL), settings)
-    assert model.window() == list(range(27, 35))
+    assert model.window() == list(range(30 - ABOVE, 30 + BELOW + 1))
     # Every row of a footprint at v = 10 has left: black and both bits.
     pixel = model.accept(wide(20, 10), settings)
     assert pixel.data == em.BLACK
@@ -113,26 +118,27 @@ def test_footprint_waits_for_lines():
     helpers.send_field(model, 4, flat(200), flat(300), flat(400))
     settings = em.Settings()
     fp = wide(20, 3, flags=SOF | EOL)
+    last = 3 + BELOW
     try:
         model.accept(fp, settings)
     except em.WouldWait:
         pass
     else:
-        raise AssertionError("footprint needing line 7 of 4 was accepted")
+        raise AssertionError(f"footprint needing line {last} of 4 was accepted")
     assert model.window() == []
-    for y in range(4, 8):
+    for y in range(4, last + 1):
         model.send_line(helpers.make_line(y, flat(200), flat(300), flat(400)), False, 240)
     pixel = model.accept(fp, settings)
     assert (pixel.luma, pixel.chroma, pixel.status) == (200, 300, 0)
-    assert model.window() == list(range(0, 8))
+    assert model.window() == list(range(0, last + 1))
 
 
 def test_cropped_start_passes_every_line():
-    # Seen to fail with a nine-line window.
+    # Seen to fail with a window of ROWS + 1 lines.
     model = ramp_model(110)
     settings = em.Settings()
     model.accept(wide(20, 100, flags=SOF | EOL), settings)
-    assert model.window() == list(range(97, 105))
+    assert model.window() == list(range(100 - ABOVE, 100 + BELOW + 1))
 
 
 # Fields
@@ -171,11 +177,11 @@ def test_start_of_field_waits_and_drops_old_lines():
         pass
     else:
         raise AssertionError("start of field accepted before the next field began")
-    # Lines 7 to 19 of the old field are never needed and are dropped.
+    # Lines 3 + BELOW to 19 of the old field are never needed and are dropped.
     helpers.send_field(model, 6, flat(600), flat(700), flat(800))
     pixel = model.accept(fp, settings)
     assert (pixel.luma, pixel.chroma, pixel.status) == (600, 700, 0)
-    assert model.window() == list(range(0, 6))
+    assert model.window() == list(range(0, 1 + BELOW + 1))
 
 
 def test_short_field_then_start_of_field():

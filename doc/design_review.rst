@@ -1,0 +1,168 @@
+==========================
+Malanga-EWA design review
+==========================
+
+The plan was reviewed before design work against the requirements and the
+specification's limits, by reading and arithmetic only. Reviewers worked
+concrete cases through the plan and reported faults that they could show.
+A second round of cases followed on the specification. Each case below
+held for the plan, and each fix is now part of the specification
+(``doc/plan.rst``). The last column names the testbench run (``+test=``)
+or flow run that covers it.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At a 2x vertical zoom the window advanced when a line arrived, so
+       the rest of an output line lost its top row and the picture decayed.
+     - high
+     - The window moves on demand only. A completed line waits in the
+       write bank with ``ln_ready`` low until a footprint needs it.
+     - ``scan``, ``sd_rotation``
+   * - R2
+     - A footprint accepted before its lines arrived waited in the walker
+       for a hundred cycles and broke the 24-cycle latency.
+     - high
+     - The wait happens before the transfer. A registered pre-check holds
+       ``fp_ready`` low until the rows are in the window.
+     - ``late_lines``; latency monitor in every run
+   * - R3
+     - The last output line of a field needed rows below the field, which
+       never come, so the block hung.
+     - high
+     - Needed rows are clamped to the picture, footprints with no row or
+       column inside return black without a walk, and the next field's
+       first line waits for the start-of-field footprint.
+     - ``fields``
+   * - R4
+     - With a fixed 8-row span the window lost a row needed by the ellipse
+       at a rotation of 0.24 degrees.
+     - high
+     - Needed rows come from the ellipse's vertical extent, clamped to the
+       box. A row that has left the window is an error only if needed.
+     - ``rotation``, ``sd_rotation``
+   * - R5
+     - The window moved under a footprint in setup, so a lane row read a
+       new line with an old seed.
+     - high
+     - The window state is fixed at acceptance and travels with the
+       footprint. Unneeded banks are not read and their taps are zero.
+     - ``late_lines``; every run in the four-state simulator
+   * - R6
+     - Cr filtered about its own pixel's center moved every Cr edge by half
+       a chroma sample.
+     - high
+     - Both chroma values of a pair use the Cb footprint's center and
+       coefficients. A broken sequence sets a status bit.
+     - ``chroma``
+   * - R7
+     - Unsigned centers wrapped for pixels pushed off the picture.
+     - high
+     - Centers are signed 12.6, and a box that misses the picture returns
+       black without a walk.
+     - ``fields``
+   * - R8
+     - Setup could not seed the lanes in four cycles within its cells.
+     - high
+     - Setup gets six cycles and three or four multipliers. The extents move
+       into the pre-check before the transfer.
+     - setup and pre-check synthesized alone at ss (``runs/``); ``workload`` latency figure
+   * - R9
+     - A plain 256-word reciprocal returned flat white (940) as 938 to 942.
+     - medium
+     - The reciprocal is interpolated from value and slope, and a flat field
+       returns its own value exactly.
+     - ``flat``; model test of every weight sum
+   * - R10
+     - Settings reached the datapath at the wrong time, and after a core
+       reset ``fp_ready`` rose before the first load.
+     - medium
+     - Each footprint takes the staged set at acceptance, and ``fp_ready``
+       waits for the first load after a core reset.
+     - ``settings``, ``core_reset``
+   * - R11
+     - A reset synchronizer in a scan chain cleared the chains during shift.
+     - medium
+     - In test mode the reset synchronizer passes the port directly. No
+       chain ends on a synchronizer's first stage.
+     - scan shift simulation; crossings check in both modes
+   * - R12
+     - One-cycle status events were missed by the 50 MHz side 38% of the
+       time.
+     - medium
+     - Status bits are sticky in the core and cross as levels.
+     - ``status``
+   * - R13
+     - The outline at 44% left out the taps that utilization counts.
+     - low
+     - The outline is sized from the measured netlist with taps and buffer
+       allowance, and utilization is measured on the placed layout.
+     - floorplan check in CI, utilization of the placed design
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A panned field whose last footprint needs line 200 left line 201 in
+       the write bank for good, and the next field's first footprint waited
+       behind lines that no footprint needs.
+     - high
+     - The window advances when a footprint needs the held line or any later
+       one. While the start-of-field footprint waits, old-field lines are
+       dropped until ``ln_sof``.
+     - ``fields``
+   * - S2
+     - A core reset in mid-field left the two links waiting for each other.
+     - high
+     - After a core reset the writer drops words until ``ln_sof``, and
+       footprints return black until the start-of-field footprint.
+     - ``core_reset``
+   * - S3
+     - A small ellipse that always covers a luma sample could miss every
+       chroma sample and return grey chroma.
+     - medium
+     - Chroma weights use the radius divided by 2^n, with n chosen so that
+       the nearest chroma sample always has a weight.
+     - ``flat``, ``chroma``; model test of the small circle
+   * - S4
+     - A Cr footprint chose its rows from its own center while its chroma
+       used the Cb ellipse, so a row of the Cb ellipse was zeroed and a flat
+       Cr field came back low.
+     - high
+     - Rows are found for luma and chroma separately, each from the ellipse
+       that it uses, and every row not read has weight zero.
+     - ``flat``, ``chroma``; model test of the Cr rows
+   * - S5
+     - An APB reset during a load could hand the core a mix of old and
+       default settings.
+     - medium
+     - The snapshot has no reset and is frozen while the request is high,
+       and an APB reset starts a load of the defaults.
+     - ``apb_reset``
+   * - S6
+     - The plan's row test was reversed (it rejected the center rows and
+       accepted rows outside).
+     - high
+     - A row is inside when k^2 (4AC - B^2) <= 16A, evaluated with a bound
+       that is never below the exact one, and checked against a direct
+       evaluation of Q in the model's tests.
+     - ``scan``; model test of every weighted tap against the box
