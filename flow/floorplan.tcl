@@ -36,8 +36,22 @@ set core_width [expr {sqrt($core_area * $flow(aspect_ratio))}]
 set core_height [expr {$core_area / $core_width}]
 
 set banks [find_banks]
-if {[llength $banks] != 9} {
-  error "expected nine $flow(sram) instances, found [llength $banks]"
+if {[llength $banks] != $flow(bank_count)} {
+  error "expected $flow(bank_count) $flow(sram) instances, found [llength $banks]"
+}
+
+# Four banks in each outer row, and a ninth, where ROWS is 8, at the west
+# end of the middle band
+if {$flow(bank_count) == 9} {
+  set west_bank [lindex $banks 0]
+  set north_banks [lrange $banks 1 4]
+  set south_banks [lrange $banks 5 8]
+} elseif {$flow(bank_count) == 8} {
+  set west_bank {}
+  set north_banks [lrange $banks 0 3]
+  set south_banks [lrange $banks 4 7]
+} else {
+  error "the floorplan holds eight or nine banks, not $flow(bank_count)"
 }
 set sram_master [[lindex $banks 0] getMaster]
 set macro_width [dbu [$sram_master getWidth]]
@@ -46,7 +60,7 @@ set macro_height [dbu [$sram_master getHeight]]
 # The rows of four macros, with logic east of them, and a middle band at
 # least one macro high with room around it bound the outline from below.
 set least_width [expr {4 * $macro_width + 5 * $flow(macro_spacing)}]
-set least_height [expr {3 * $macro_height + 4 * $flow(macro_spacing)}]
+set least_height [expr {2 * $macro_height + $flow(least_band) + 4 * $flow(macro_spacing)}]
 if {$core_width < $least_width} {
   puts "floorplan: width raised from [format %.1f $core_width] to [format %.1f $least_width] um for the macro rows"
   set core_width $least_width
@@ -104,25 +118,27 @@ set north_top [nearest_on_grid $core_uy]
 set north_y [expr {$north_top - $macro_height}]
 set pitch [expr {$macro_width + $flow(macro_spacing)}]
 
-# Banks 1 to 4 in the north row, mirrored so that the read pins face the band
-foreach index {1 2 3 4} {
-  set x [on_site [expr {$core_lx + ($index - 1) * $pitch}]]
-  place_bank [lindex $banks $index] $x $north_y MX
+# North row, mirrored so that the read pins face the band
+foreach inst $north_banks column {0 1 2 3} {
+  set x [on_site [expr {$core_lx + $column * $pitch}]]
+  place_bank $inst $x $north_y MX
 }
 
-# Banks 5 to 8 in the south row, read pins facing the band
-foreach index {5 6 7 8} {
-  set x [on_site [expr {$core_lx + ($index - 5) * $pitch}]]
-  place_bank [lindex $banks $index] $x $south_y R0
+# South row, read pins facing the band
+foreach inst $south_banks column {0 1 2 3} {
+  set x [on_site [expr {$core_lx + $column * $pitch}]]
+  place_bank $inst $x $south_y R0
 }
 
-# Bank 0 at the west end of the band, above the bypass corridor
+# West bank, if any, above the bypass corridor
 set band_bottom $south_top
 set band_top $north_y
 set band_middle [expr {($band_bottom + $band_top) / 2.0}]
-set bank0_top [nearest_on_grid [expr {$band_middle + $macro_height / 2.0 + $flow(bank0_lift)}]]
-set bank0_y [expr {$bank0_top - $macro_height}]
-place_bank [lindex $banks 0] $core_lx $bank0_y R0
+if {$west_bank ne {}} {
+  set west_top [nearest_on_grid [expr {$band_middle + $macro_height / 2.0 + $flow(bank0_lift)}]]
+  set west_y [expr {$west_top - $macro_height}]
+  place_bank $west_bank $core_lx $west_y R0
+}
 
 foreach inst $banks {
   set box [$inst getBBox]
@@ -133,11 +149,13 @@ foreach inst $banks {
 # Channels between neighbouring macros
 # Soft blockages keep logic out of the gaps, where global routing crowds
 # at their mouths, and still let repair put buffers there.
-foreach first {1 2 3 5 6 7} {
-  set left [[lindex $banks $first] getBBox]
-  set right [[lindex $banks [expr {$first + 1}]] getBBox]
-  set gap [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
-  $gap setSoft
+foreach row [list $north_banks $south_banks] {
+  foreach left_bank [lrange $row 0 end-1] right_bank [lrange $row 1 end] {
+    set left [$left_bank getBBox]
+    set right [$right_bank getBBox]
+    set gap [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    $gap setSoft
+  }
 }
 
 # Taps, with rows cut round each macro by its halo
@@ -145,20 +163,26 @@ tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_cell) \
   -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
 
 # Pins by edge
-set bank_box {}
-foreach inst $banks {
+proc bank_edge {inst edge} {
   set box [$inst getBBox]
-  lappend bank_box [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+  return [dbu [$box $edge]]
 }
-lassign [lindex $bank_box 0] bank0_lx bank0_ly bank0_ux bank0_uy
-set north_gaps_lx [expr {[lindex $bank_box 1 2] - $flow(macro_spacing)}]
-set north_gaps_ux [expr {[lindex $bank_box 3 0] + $flow(macro_spacing)}]
-set south_gaps_lx [expr {[lindex $bank_box 5 2] - $flow(macro_spacing)}]
-set south_gaps_ux [expr {[lindex $bank_box 8 0] + $flow(macro_spacing)}]
+set north_gaps_lx [expr {[bank_edge [lindex $north_banks 0] xMax] - $flow(macro_spacing)}]
+set north_gaps_ux [expr {[bank_edge [lindex $north_banks 2] xMin] + $flow(macro_spacing)}]
+set south_gaps_lx [expr {[bank_edge [lindex $south_banks 0] xMax] - $flow(macro_spacing)}]
+set south_gaps_ux [expr {[bank_edge [lindex $south_banks 3] xMin] + $flow(macro_spacing)}]
+
+# The bypass corridor runs in the lower part of the band. The line input
+# enters above it, below the west bank where there is one.
 set corridor_ly [expr {$band_bottom + $flow(macro_spacing)}]
-set corridor_uy [expr {$bank0_ly - 2 * $flow(macro_spacing)}]
+if {$west_bank ne {}} {
+  set corridor_uy [expr {[bank_edge $west_bank yMin] - 2 * $flow(macro_spacing)}]
+  set line_uy [expr {[bank_edge $west_bank yMin] - $flow(macro_halo)}]
+} else {
+  set corridor_uy [expr {$band_middle - $flow(macro_spacing)}]
+  set line_uy [expr {$band_top - $flow(macro_spacing)}]
+}
 set line_ly $corridor_uy
-set line_uy [expr {$bank0_ly - $flow(macro_halo)}]
 
 set pin_regions [list \
   {fp_*} [format "top:%.2f-%.2f" $north_gaps_lx $north_gaps_ux] \

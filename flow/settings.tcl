@@ -6,8 +6,15 @@ set flow(tech_lef) $flow(platform_dir)/lef/sky130_fd_sc_hd.tlef
 set flow(cell_lef) $flow(platform_dir)/lef/sky130_fd_sc_hd_merged.lef
 set flow(cell_lib_dir) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set flow(slow_lib) $flow(cell_lib_dir)/sky130_fd_sc_hd__ss_100C_1v60.lib
+set flow(fast_lib) $flow(cell_lib_dir)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set flow(corners) [dict create slow $flow(slow_lib) fast $flow(fast_lib)]
 set flow(sram) sky130_sram_2kbyte_1rw1r_32x512_8
-set flow(sram_lef) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$flow(sram).lef
+# The layout reads a run-time copy of the SRAM's LEF with antenna values
+if {[info exists ::env(FLOW_SRAM_LEF)]} {
+  set flow(sram_lef) $::env(FLOW_SRAM_LEF)
+} else {
+  set flow(sram_lef) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$flow(sram).lef
+}
 set flow(site) unithd
 set flow(row_height) 2.72
 set flow(site_width) 0.46
@@ -36,7 +43,11 @@ set flow(die_margin) 10.0
 set flow(write_channel) 50.0
 set flow(macro_spacing) 60.0
 set flow(macro_halo) 4.0
-# Bank 0 sits this far above the middle of the band, over the bypass corridor
+# ROWS + 1 line banks, with ROWS = 7 from the trial synthesis
+set flow(bank_count) 8
+# The middle band holds the datapath, at least this high
+set flow(least_band) 700.0
+# A west bank, where ROWS is 8, sits this far above the middle of the band
 set flow(bank0_lift) 100.0
 # SRAM upper edges sit this far above a multiple of the grid step
 set flow(macro_edge_step) 6.9
@@ -91,5 +102,34 @@ set flow(scan_flop_map) {
   sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__sdfbbn_2
 }
 
-# Detailed placement and timing
-set flow(report_corner) ss_100C_1v60
+# Placement repair
+set flow(place_setup_margin) 0.0
+
+# Clock tree
+set flow(clock_max_skew) 0.15
+set flow(min_clock_routing_layer) met3
+set flow(setup_margin) 0.0
+set flow(hold_margin) 0.10
+
+# Global routing
+# Capacity kept back on each layer for the detailed router's own needs
+set flow(routing_adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
+set flow(diode_cell) sky130_fd_sc_hd__diode_2
+set flow(antenna_margin) 30
+
+# Fill
+set flow(fill_cells) {
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# Parasitics of the final layout, by corner
+set flow(extraction_rules) [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# Views of the block, one Liberty file for each corner
+set flow(view_corners) [dict create \
+  slow [list ss_100C_1v60 $flow(slow_lib)] \
+  typical [list tt_025C_1v80 $flow(cell_lib_dir)/sky130_fd_sc_hd__tt_025C_1v80.lib] \
+  fast [list ff_n40C_1v95 $flow(fast_lib)]]

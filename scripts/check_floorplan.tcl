@@ -56,13 +56,13 @@ if {$utilization < $low || $utilization > $high} {
   pass $figure
 }
 
-# Macros: nine banks, four mirrored in the north row, four upright in the south row
+# Macros: four mirrored in the north row, four upright in the south row, the rest in the band
 set banks [lsort -dictionary -index 0 [lmap inst $macros {
   if {[[$inst getMaster] getName] ne $flow(sram)} continue
   list [$inst getName] $inst
 }]]
-if {[llength $banks] != 9} {
-  fail "[llength $banks] instances of $flow(sram), expected 9"
+if {[llength $banks] != $flow(bank_count)} {
+  fail "[llength $banks] instances of $flow(sram), expected $flow(bank_count)"
 }
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set third [expr {[$die dy] / 3}]
@@ -87,7 +87,7 @@ foreach entry $banks {
     fail "macro $name in the $row row has orientation $orient, expected [join $expected { or }]"
   }
 }
-foreach {row count} {north 4 south 4 middle 1} {
+foreach {row count} [list north 4 south 4 middle [expr {$flow(bank_count) - 8}]] {
   set found [llength [dict get $rows $row]]
   if {$found != $count} {
     fail "$found macros in the $row row, expected $count"
@@ -185,7 +185,11 @@ proc driver_of {net} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_} [[$inst getMaster] getName]]
+  return [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)[a-z0-9]*_} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {__(inv|clkinv)_} [[$inst getMaster] getName]]
 }
 
 proc clock_port {inst} {
@@ -210,28 +214,32 @@ proc clock_port {inst} {
   return ""
 }
 
-# The scan inputs and the scan output that a net reaches through repeaters
+# The scan inputs and the scan output that a net reaches through repeaters.
+# Timing repair may rebuffer with inverter pairs, so inverters are followed
+# too, and a load reached through an odd number of them counts as inverted.
 proc scan_loads {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found [list register $inst]
-      } elseif {[is_repeater $inst]} {
+        lappend found [list register $inst $inverted]
+      } elseif {[is_repeater $inst] || [is_inverter $inst]} {
+        set parity [expr {$inverted ^ [is_inverter $inst]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $parity]
           }
         }
       }
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] $inverted]
       }
     }
   }
@@ -264,7 +272,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
       fail "chain $index: after $length registers the chain reaches [llength $loads] scan inputs or outputs"
       break
     }
-    lassign [lindex $loads 0] kind target
+    lassign [lindex $loads 0] kind target inverted
+    if {$inverted} {
+      fail "chain $index: after $length registers the chain passes an odd number of inverters"
+      break
+    }
     if {$kind eq "port"} {
       set end $target
       break
