@@ -8,8 +8,9 @@ EQUIVALENCE_TOOL := eqcheck
 # Synthesis reads its inputs from SYNTH_* in the environment
 RUN_SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth.tcl
 
-# Layout runs one stage script and exits
+# Layout runs one stage script and exits; the hooks hold its own options
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Simulation of a file list, four-state, exit 1 on an error or failed assertion
 RUN_SIMULATOR = $(SIMULATOR_TOOL) sim
