@@ -53,7 +53,7 @@ SCAN_STITCH_KEY := $(call content_key,$(GLOBAL_PLACE_KEY),flow/scan_stitch.tcl)
 DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
 CLOCK_TREE_KEY := $(call content_key,$(DETAIL_PLACE_KEY),flow/clock_tree.tcl)
 GLOBAL_ROUTE_KEY := $(call content_key,$(CLOCK_TREE_KEY),flow/global_route.tcl)
-DETAIL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl)
+DETAIL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl $(LAYOUT_HOOKS))
 FILL_KEY := $(call content_key,$(DETAIL_ROUTE_KEY),flow/fill.tcl)
 FINAL_KEY := $(call content_key,$(FILL_KEY),flow/final.tcl)
 GDS_KEY := $(call content_key,$(FINAL_KEY),flow/gds.py)
@@ -66,7 +66,7 @@ PLACED_DEF := $(BUILD_DIR)/7_detail_place.def
 FINAL_DIR := $(BUILD_DIR)/final
 
 LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_SRAM_LIB=$(SRAM_LIB) FLOW_SRAM_LEF=$(SRAM_LEF) \
-             FLOW_FINAL_DIR=$(FINAL_DIR) \
+             FLOW_FINAL_DIR=$(FINAL_DIR) FLOW_HOOKS=$(LAYOUT_HOOKS) \
              FLOW_SDC="$(SDC_FLOW)" FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(REPORTS) \
              FLOW_PIN_REGIONS=$(BUILD_DIR)/pin_regions.tcl \
              FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt
@@ -84,7 +84,7 @@ define layout_stage
 endef
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
-        global_route route fill final gds views handoff picture \
+        global_route route fill final gds views handoff picture route-picture \
         check-floorplan test-floorplan-check signoff-early clean
 
 all: place
@@ -165,13 +165,15 @@ $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/12_final.$(FINAL_KEY)
 	@tail -1 $(LOGS)/gds.log
 	@touch $@
 
-# Liberty at each corner, each in a session of its own, and the LEF abstract
+# Functional constraints and LEF abstract, then Liberty at each corner,
+# each in a session of its own
 $(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/12_final.$(FINAL_KEY)
 	@rm -f $(STAMPS)/views.*
-	@for corner in slow typical fast; do \
-	  echo "views: $$corner"; \
-	  $(LAYOUT_ENV) FLOW_VIEW_CORNER=$$corner $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	@for view in constraints:slow timing:slow timing:typical timing:fast; do \
+	  echo "views: $$view"; \
+	  $(LAYOUT_ENV) FLOW_SDC="$(SDC_FUNC)" FLOW_VIEW=$${view%:*} FLOW_VIEW_CORNER=$${view#*:} \
+	    $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_$${view%:*}_$${view#*:}.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$${view%:*}_$${view#*:}.log; exit 1; }; \
 	done
 	@touch $@
 
@@ -197,6 +199,15 @@ picture: place
 	  PICTURE_RESOLUTION=2.5 openroad -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $(BUILD_DIR))/placed.png \
 	  PICTURE_RESOLUTION=2.5 openroad -gui -exit flow/picture.tcl >> $(LOGS)/picture.log 2>&1
+
+# Pictures of the global route, with the routing demand that the placement
+# foretells, and of the routed layout
+route-picture: final
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_global_route.def PICTURE_PNG=$(abspath $(BUILD_DIR))/global_route.png \
+	  PICTURE_RESOLUTION=2.5 PICTURE_HEATMAP=RUDY openroad -gui -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(abspath $(BUILD_DIR))/routed.png \
+	  PICTURE_RESOLUTION=2.5 PICTURE_NETS=1 openroad -gui -exit flow/picture.tcl >> $(LOGS)/route_picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = CHECK_DEF=$(1) openroad -no_splash -exit scripts/check_floorplan.tcl

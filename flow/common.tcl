@@ -4,10 +4,23 @@ source flow/settings.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Options that only the layout tool has come from its hook file
+proc route_first_options {nets} {
+  return {}
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+# Both corners in every session: setup is repaired at the slow one and
+# hold at the fast one. The SRAM has a typical view only, which serves both.
 proc read_timing_views {} {
   global flow
-  read_liberty $flow(slow_lib)
-  read_liberty $::env(FLOW_SRAM_LIB)
+  define_corners {*}[dict keys $flow(corners)]
+  dict for {corner lib} $flow(corners) {
+    read_liberty -corner $corner $lib
+    read_liberty -corner $corner $::env(FLOW_SRAM_LIB)
+  }
 }
 
 proc read_constraints {} {
@@ -25,7 +38,8 @@ proc read_constraints {} {
 
 proc set_layers {} {
   global flow
-  set_routing_layers -signal $flow(min_routing_layer)-$flow(max_routing_layer)
+  set_routing_layers -signal $flow(min_routing_layer)-$flow(max_routing_layer) \
+    -clock $flow(min_clock_routing_layer)-$flow(max_routing_layer)
 }
 
 proc load_checkpoint {odb} {
@@ -75,4 +89,40 @@ proc place_pins_by_region {regions} {
     set_io_pin_constraint -pin_names $names -region $region
   }
   place_pins -hor_layers $flow(pin_layer_horizontal) -ver_layers $flow(pin_layer_vertical)
+}
+
+# Figures of a stage, one per line, for the run table
+proc write_summary {path} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
+  set cells 0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set used [expr {$used + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+    }
+  }
+  set summary [open $path w]
+  puts $summary "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  puts $summary "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  puts $summary "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+  puts $summary "hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+  puts $summary "cells $cells"
+  puts $summary "utilization_pct [format %.1f [expr {100.0 * $used / $core_area}]]"
+  close $summary
+}
+
+# Paths and limits of a stage at both corners
+proc write_timing_reports {stage} {
+  set reports $::env(FLOW_REPORTS)
+  report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  write_summary $reports/${stage}_summary.rpt
 }

@@ -46,8 +46,9 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
-repair_tie_fanout -separation 2 [get_lib_pins */$flow(tie_cell)/LO]
-repair_tie_fanout -separation 2 [get_lib_pins */$flow(tie_cell)/HI]
+# Each corner has its own copy of the tie cell; either serves
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */$flow(tie_cell)/LO] 0]
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */$flow(tie_cell)/HI] 0]
 
 detailed_placement
 
@@ -56,21 +57,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+
+# Setup repair at the slow corner, on ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $flow(place_setup_margin)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Placed timing at the slow corner, with the derates of the SDC
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 \
-  > $reports/placed_setup.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/placed_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
-set summary [open $reports/placed_summary.rpt w]
-puts $summary "corner $flow(report_corner)"
-puts $summary "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-puts $summary "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-puts $summary "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
-close $summary
+write_timing_reports placed
 report_wns
 report_tns
 report_design_area

@@ -20,4 +20,12 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)} {
 } else {
   gui::set_display_controls "Nets/*" visible false
 }
+# A heat map over the cells: Placement for density, RUDY for the routing
+# demand that the placement foretells
+set heatmap_labels {Placement "Placement Density" RUDY "Estimated Congestion (RUDY)"}
+if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
+  set heatmap $::env(PICTURE_HEATMAP)
+  gui::set_heatmap $heatmap rebuild
+  gui::set_display_controls "Heat Maps/[dict get $heatmap_labels $heatmap]" visible true
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) -area $area $::env(PICTURE_PNG)

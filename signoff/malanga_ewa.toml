@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/malanga_ewa/1_synth.v"
-def = "build/malanga_ewa/7_detail_place.def"
+def = "build/malanga_ewa/final/malanga_ewa.def"
+gds = "build/malanga_ewa/final/malanga_ewa.gds"
 
 # modes
 [[mode]]
@@ -21,6 +22,8 @@ sdc = ["constraints/clocks_shift.sdc", "constraints/case_shift.sdc", "constraint
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+# the kit's LEF with a gate area on each input pin, so that antennas into the banks are judged
+lef = "build/malanga_ewa/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
