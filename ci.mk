@@ -1,1 +1,142 @@
-# Continuous integration targets
+# Continuous integration
+
+CI_DIR ?= build/ci
+CI_STEPS := model function place floorplan equivalence signoff-early reset scan-shift
+
+include tools/equivalence.mk
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PLACED_ODB = $(BUILD_DIR)/7_detail_place.odb
+PLACED_NETLIST = $(BUILD_DIR)/7_detail_place.v
+FUNCTIONAL_NETLIST = $(BUILD_DIR)/7_detail_place_functional.v
+SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
+
+.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equivalence ci-signoff-early ci-reset ci-scan-shift \
+        placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check \
+        check-reset test-reset-check check-scan-shift test-scan-shift-check
+
+# Every step runs in its own make, in the build folder CI_DIR, and the first
+# failure ends the run.
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/summary.txt
+	@passed=0; failed=0; left="$(CI_STEPS)"; \
+	for step in $(CI_STEPS); do \
+	  left=$${left#$$step}; left=$${left# }; \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step BUILD_DIR=$(CI_DIR); then \
+	    passed=$$((passed + 1)); \
+	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step FAILED after $$(($$(date +%s) - start)) s"; \
+	    break; \
+	  fi; \
+	done; \
+	if [ -n "$$left" ] && [ $$failed -gt 0 ]; then echo "ci: not run: $$left"; fi; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# Model
+ci-model:
+	python3 model/tests/run_all.py
+
+# Design description, testbench and mutants on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-function
+
+# Layout through detailed placement, with its supplies
+ci-place: place check-supply test-supply-check
+
+# Floorplan and scan targets of the placed design
+ci-floorplan: check-floorplan test-floorplan-check
+
+# Placed netlist against the RTL
+ci-equivalence: check-equivalence test-equivalence-check
+
+# Constraints and taps of the placed design
+ci-signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD_DIR)/signoff-early
+
+# Control outputs after reset, on the synthesized netlist
+ci-reset: check-reset test-reset-check
+
+# Shift through every scan chain of the placed netlist
+ci-scan-shift: check-scan-shift test-scan-shift-check
+
+# Supplies
+SUPPLY_CHECK = CHECK_ODB=$(1) $(RUN_LAYOUT) scripts/check_supply.tcl
+
+check-supply: place
+	@$(call SUPPLY_CHECK,$(PLACED_ODB)) > $(LOGS)/supply.log 2>&1 || { tail -20 $(LOGS)/supply.log; exit 1; }
+	@tail -1 $(LOGS)/supply.log
+
+# A placed database with one SRAM's power pin off its net must fail the check
+test-supply-check: place
+	@FAULT_INPUT=$(PLACED_ODB) FAULT_OUTPUT=$(BUILD_DIR)/open_supply.odb \
+	  $(RUN_LAYOUT) tests/cases/open_supply.tcl > $(LOGS)/open_supply.log 2>&1 \
+	  || { tail -20 $(LOGS)/open_supply.log; exit 1; }
+	@if $(call SUPPLY_CHECK,$(BUILD_DIR)/open_supply.odb) > $(LOGS)/open_supply_check.log 2>&1; then \
+	  echo "supply check passed an open supply pin"; exit 1; \
+	fi
+	@grep -q "supply pins not connected" $(LOGS)/open_supply_check.log || { echo "supply check failed for another reason"; \
+	  tail -20 $(LOGS)/open_supply_check.log; exit 1; }
+	@echo "supply check failed on the open supply pin, as it must"
+
+# Netlists of the placed design, whole and without the scan outputs
+placed-netlist: place
+	@NETLIST_ODB=$(PLACED_ODB) NETLIST_FILE=$(PLACED_NETLIST) NETLIST_DROPPED=$(FUNCTIONAL_NETLIST) \
+	  NETLIST_DROP_PORTS="$(addsuffix *,$(EQUIVALENCE_REMOVED_PORTS))" \
+	  $(RUN_LAYOUT) scripts/write_netlist.tcl > $(LOGS)/placed_netlist.log 2>&1 \
+	  || { tail -20 $(LOGS)/placed_netlist.log; exit 1; }
+
+# Equivalence
+check-equivalence: placed-netlist
+	$(call check_equivalence,$(FUNCTIONAL_NETLIST),$(BUILD_DIR)/equivalence,equal,$(BUILD_DIR)/synth_stages)
+
+# The placed netlist with its first nand2 turned into a nor2 must be found different
+test-equivalence-check: placed-netlist
+	@sed '0,/^ *sky130_fd_sc_hd__nand2_1 /s//  sky130_fd_sc_hd__nor2_1 /' $(FUNCTIONAL_NETLIST) > $(BUILD_DIR)/swapped_gate.v
+	@[ "`diff $(FUNCTIONAL_NETLIST) $(BUILD_DIR)/swapped_gate.v | grep -c '^>'`" = 1 ] \
+	  || { echo "no nand2 to swap in $(FUNCTIONAL_NETLIST)"; exit 1; }
+	$(call check_equivalence,$(BUILD_DIR)/swapped_gate.v,$(BUILD_DIR)/equivalence_swapped,different,$(BUILD_DIR)/synth_stages)
+
+# Netlist simulations, with the kit's cell models and the SRAM model
+SIMULATION_MODELS = $(BENCH_CELL_OPTIONS) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+
+# $(call simulate_netlist,NETLIST,BENCH,NAME,VERDICT,PLUSARGS): VERDICT is PASS or FAIL
+define simulate_netlist
+	@printf '%s\n' $(SIMULATION_MODELS) $(1) $(2) > $(BUILD_DIR)/$(3).f
+	@$(RUN_SIMULATOR) -f $(BUILD_DIR)/$(3).f $(5) > $(LOGS)/$(3).log 2>&1; \
+	  status=$$?; \
+	  verdict=`grep -E '^[A-Z ]+ (PASS|FAIL)' $(LOGS)/$(3).log | tail -1`; \
+	  echo "$(3): $${verdict:-no verdict}, exit $$status"; \
+	  case "$(4):$$status:$$verdict" in \
+	    PASS:0:*PASS) ;; \
+	    FAIL:[1-9]*:*FAIL*) echo "$(3): the check failed, as it must" ;; \
+	    *) grep -v warning $(LOGS)/$(3).log | tail -20; exit 1 ;; \
+	  esac
+endef
+
+# Reset
+check-reset: synth
+	$(call simulate_netlist,$(NETLIST),scripts/reset_check_tb.sv,reset_check,PASS)
+
+# The synthesized netlist with fp_ready left undriven must fail the check
+test-reset-check: synth
+	@sed -E 's/\.(Q|X|Y)\(fp_ready\)/.\1()/' $(NETLIST) > $(BUILD_DIR)/open_output.v
+	@[ "`diff $(NETLIST) $(BUILD_DIR)/open_output.v | grep -c '^>'`" = 1 ] \
+	  || { echo "no single driver of fp_ready in $(NETLIST)"; exit 1; }
+	$(call simulate_netlist,$(BUILD_DIR)/open_output.v,scripts/reset_check_tb.sv,open_output,FAIL)
+
+# Scan shift
+check-scan-shift: placed-netlist
+	$(call simulate_netlist,$(PLACED_NETLIST),scripts/scan_shift_tb.sv,scan_shift,PASS,+chains=$(SCAN_CHAINS))
+
+# The placed netlist with chain 4 cut halfway must fail the check
+test-scan-shift-check: place
+	@FAULT_INPUT=$(PLACED_ODB) FAULT_CHAINS=$(SCAN_CHAINS) FAULT_OUTPUT=$(BUILD_DIR)/broken_chain.v \
+	  $(RUN_LAYOUT) tests/cases/broken_chain.tcl > $(LOGS)/broken_chain_netlist.log 2>&1 \
+	  || { tail -20 $(LOGS)/broken_chain_netlist.log; exit 1; }
+	$(call simulate_netlist,$(BUILD_DIR)/broken_chain.v,scripts/scan_shift_tb.sv,broken_chain,FAIL,+chains=$(SCAN_CHAINS))
