@@ -207,11 +207,14 @@ module ewa_setup
 
   function automatic logic [ROWS:0] banks_of(input logic [ROWS-1:0] rows, input logic [3:0] bank);
     logic [ROWS:0] result;
+    logic [ROWS:0] padded;
+    // padded so that no select falls past the lane rows
+    padded = {1'b0, rows};
     for (int index = 0; index <= ROWS; index++) begin
       if (index < int'(bank)) begin
-        result[index] = rows[index];
+        result[index] = padded[index];
       end else if (index > int'(bank)) begin
-        result[index] = rows[index-1];
+        result[index] = padded[index-1];
       end else begin
         result[index] = 1'b0;
       end

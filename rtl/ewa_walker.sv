@@ -174,11 +174,14 @@ module ewa_walker
 
   function automatic logic [ROWS:0] banks_of(input logic [ROWS-1:0] rows, input logic [3:0] write);
     logic [ROWS:0] result;
+    logic [ROWS:0] padded;
+    // padded so that no select falls past the lane rows
+    padded = {1'b0, rows};
     for (int index = 0; index <= ROWS; index++) begin
       if (index < int'(write)) begin
-        result[index] = rows[index];
+        result[index] = padded[index];
       end else if (index > int'(write)) begin
-        result[index] = rows[index-1];
+        result[index] = padded[index-1];
       end else begin
         result[index] = 1'b0;
       end
@@ -226,8 +229,23 @@ module ewa_walker
   logic                 field_start;
 
   assign oldest_bank = (write_bank == 4'(ROWS)) ? 4'd0 : write_bank + 4'd1;
-  assign oldest_in_use = walking_banks[oldest_bank]
-    || (pending && (!pending_known || pending_banks[oldest_bank]));
+
+  // oldest bank's reads, by a loop so that no index falls past the banks
+  logic                 oldest_walking;
+  logic                 oldest_pending;
+
+  always_comb begin
+    oldest_walking = 1'b0;
+    oldest_pending = 1'b0;
+    for (int index = 0; index <= ROWS; index++) begin
+      if (int'(oldest_bank) == index) begin
+        oldest_walking = walking_banks[index];
+        oldest_pending = pending_banks[index];
+      end
+    end
+  end
+
+  assign oldest_in_use = oldest_walking || (pending && (!pending_known || oldest_pending));
   assign field_ended = writer_field != window_field;
 
   // A start-of-field footprint at the head empties the window once every
