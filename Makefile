@@ -84,12 +84,17 @@ define layout_stage
 endef
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
-        global_route route fill final gds views handoff picture route-picture \
-        check-floorplan test-floorplan-check signoff-early clean
+        global_route route fill final gds views handoff pin-order picture route-picture \
+        check-floorplan check-final-floorplan test-floorplan-check signoff signoff-early clean
 
-all: place
+all: handoff
 
-handoff: gds views
+handoff: gds views pin-order
+
+# Pin order of the final layout, for the neighbors
+pin-order: final
+	PIN_ORDER_DEF=$(FINAL_DIR)/$(DESIGN).def PIN_ORDER_SRAM_LEF=$(SRAM_LEF) PIN_ORDER_FILE=$(FINAL_DIR)/$(DESIGN).pins \
+	  openroad -no_splash -exit scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -5 $(LOGS)/pin_order.log; exit 1; }
 
 # Run-time copy of the SRAM view
 $(STAMPS)/kit.$(KIT_KEY):
@@ -224,6 +229,21 @@ test-floorplan-check: place
 	@grep -q "orientation" $(LOGS)/flipped_macro.log || { echo "floorplan check failed for another reason"; \
 	  tail -20 $(LOGS)/flipped_macro.log; exit 1; }
 	@echo "floorplan check failed on the flipped macro, as it must"
+
+# The whole sign-off of the final layout, then the project's own checks of
+# what the command does not measure: floorplan and utilization of the final
+# layout, supplies, equivalence of the placed netlist, four-state reset and
+# scan shift simulations
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+signoff: handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-final-floorplan check-supply check-equivalence check-reset check-scan-shift || status=1; \
+	exit $$status
+
+check-final-floorplan: final
+	$(call FLOORPLAN_CHECK,$(FINAL_DIR)/$(DESIGN).def)
 
 # Constraints and taps of the placed design, before routing
 signoff-early: place

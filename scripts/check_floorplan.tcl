@@ -31,12 +31,14 @@ proc overlaps {box x0 y0 x1 y1} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core. Filler and decap
+# cells of a routed layout take free space and do not count.
 set used 0.0
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap)_} [$master getName]]} continue
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst

@@ -1,0 +1,96 @@
+=================================
+Malanga-EWA integration notes
+=================================
+
+Malanga-EWA is hardened flat as one macro, ``malanga_ewa``, with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` banks inside. This note is for the
+chip team that places it between the input block, the address generator
+and the mixer. Ports, registers and their behaviour are in the interface
+specification (``doc/interface.rst``), and the arithmetic in the
+specification (``doc/plan.rst``).
+
+Views
+=====
+
+``make gds views`` writes the hand-off views to ``build/malanga_ewa/final``:
+
+=================================  ============================================
+file                               content
+=================================  ============================================
+``malanga_ewa.gds``                layout, with the kit's cells and the SRAMs
+``malanga_ewa.lef``                abstract, pins and obstructions
+``malanga_ewa_<corner>.lib``       timing view at ss_100C_1v60, tt_025C_1v80
+                                   and ff_n40C_1v95, each written alone
+``malanga_ewa.v``                  final netlist
+``malanga_ewa_<corner>.spef``      parasitics at the slow, typical and fast
+                                   corners
+``malanga_ewa.sdc``                constraints of the functional mode
+``malanga_ewa.pins``               pin order by edge, for the neighbors
+=================================  ============================================
+
+The constraints of both modes are in ``constraints/``: the functional mode
+is ``clocks_func``, ``case_func``, ``environment``, ``ports_func`` and
+``crossings``, and scan shift is the same with the ``shift`` files.
+
+Placement and pins
+==================
+
+The block is about 3.19 by 2.10 mm, with its long side east-west. It must
+be placed unrotated or mirrored about the vertical axis only if the pin
+order of the neighbors is mirrored with it, because the SRAMs inside are
+never turned by 90 degrees. The footprint link enters on the north edge,
+the line link and the fill-and-key bus on the west, the pixel link and
+the fill-and-key bus on the east, and APB, clocks, resets and scan on the
+south. Pins are on met2 (north and south) and met3 (west and east).
+
+Signals inside use li1 to met4. The block's supply pins are its met5
+straps, VDD and VSS, along their whole length, and the chip's met5 grid
+continues over the block and connects to them. The chip may route over
+the block on met5 only.
+
+Clocks and timing
+=================
+
+``clk`` (81 MHz) and ``pclk`` (50 MHz) are asynchronous. The port budgets
+of the interface specification are outside the block and count from the
+mean arrival of the clock at the block's registers, so the chip must
+deliver each clock to the pin with the insertion delay of its own tree
+and account for the block's latency, which the timing views give. Every
+input is budgeted for a ``sky130_fd_sc_hd__buf_4`` driver and every output
+for a 10 fF load, the chip's convention of a buffer at each block pin.
+
+Resets
+======
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released inside
+the block through its own synchronizers, so they need no timing at the
+chip level beyond their bound in ``crossings.sdc``. The fill-and-key
+registers have no reset. After a core reset the line source must start
+again at a field (``ln_sof``), and the address generator at the
+start-of-field footprint: until then the block drops line words and
+returns black pixels.
+
+Line source
+===========
+
+The line link's ``ln_ready`` can stay low for up to an output line while
+the block holds a completed line that no footprint needs yet. The input
+block must hold its next line that long, and it must send every line of
+the active picture, because the window moves only one line at a time.
+
+Scan
+====
+
+Nine chains are stitched by placement: chains 0 to 7 on ``clk`` (729 or
+730 flops each) and chain 8 on ``pclk`` (177 flops). In test mode
+(``test_mode`` = 1) the reset synchronizers pass the reset ports directly,
+and the resets must be held inactive during shift. The clock gates are
+transparent in test mode. ``scan_en`` selects shift.
+
+Power and IR drop
+=================
+
+Each SRAM is counted as 5 mW. The static drop inside the block is
+reported at sign-off against the specification's 2% of each rail. That
+limit is the block's own share. The chip's grid adds its drop to the
+block's at the met5 pins, so the chip must budget its own share on top.
