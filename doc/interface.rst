@@ -63,17 +63,17 @@ Budgets are outside the block and count from the mean clock arrival at the
 block's registers. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and
 every output sees 10 fF.
 
-============================  =======  ==============
-ports                         clock    outside budget
-============================  =======  ==============
-``fp_*``                      clk      5.6 ns
-``ln_*``                      clk      4.9 ns
-``px_*``                      clk      6.2 ns
-``bypass_in``, ``bypass_out`` clk      6.2 ns
-``apb_*``                     pclk     9.0 ns
-``scan_*``, ``test_mode``     clk      half the period
-every port in scan shift      its      half of 40 ns
-============================  =======  ==============
+==============================  =======  ===============
+ports                           clock    outside budget
+==============================  =======  ===============
+``fp_*``                        clk      5.6 ns
+``ln_*``                        clk      4.9 ns
+``px_*``                        clk      6.2 ns
+``bypass_in``, ``bypass_out``   clk      6.2 ns
+``apb_*``                       pclk     9.0 ns
+``scan_*``, ``test_mode``       clk      half the period
+every port in scan shift        its      half of 40 ns
+==============================  =======  ===============
 
 Footprint link
 ==============
@@ -121,17 +121,17 @@ waits with ``apb_pready`` low. Addresses are byte addresses of 32-bit
 registers and bits 1:0 are ignored. An access at 0x1C or above returns
 ``apb_pslverr`` high, reads zero and writes nothing.
 
-======  ================  ======  =========  =================================================
-offset  register          access  reset      fields
-======  ================  ======  =========  =================================================
-0x00    ``SHARPNESS``     RW      0x40       7:0 scale of A, B and C, 6 fraction bits
-0x04    ``COLUMNS``       RW      0x00EF0000 7:0 ``FIRST``, 23:16 ``LAST`` active word column
-0x08    ``LINES``         RW      0x011F0000 10:0 ``FIRST``, 26:16 ``LAST`` active line
-0x0C    ``BOX``           RW      0x00000206 2:0 ``ROWS`` - 1, 9:8 ``WORDS`` - 1 (3 reads as 3, acts as 2)
-0x10    ``LINE_WORDS``    RW      0xF0       8:0 words in each half of a line, 1 to 256
-0x14    ``STATUS``        RW1C    0          sticky events, write one to clear
-0x18    ``LOAD``          RO      0          0 ``BUSY``: a change is not yet loaded in the core
-======  ================  ======  =========  =================================================
+======  ==============  ======  ==========  =============================================================
+offset  register        access  reset       fields
+======  ==============  ======  ==========  =============================================================
+0x00    ``SHARPNESS``   RW      0x40        7:0 scale of A, B and C, 6 fraction bits
+0x04    ``COLUMNS``     RW      0x00EF0000  7:0 ``FIRST``, 23:16 ``LAST`` active word column
+0x08    ``LINES``       RW      0x011F0000  10:0 ``FIRST``, 26:16 ``LAST`` active line
+0x0C    ``BOX``         RW      0x00000206  2:0 ``ROWS`` - 1, 9:8 ``WORDS`` - 1 (3 reads as 3, acts as 2)
+0x10    ``LINE_WORDS``  RW      0xF0        8:0 words in each half of a line, 1 to 256
+0x14    ``STATUS``      RW1C    0           sticky events, write one to clear
+0x18    ``LOAD``        RO      0           0 ``BUSY``: a change is not yet loaded in the core
+======  ==============  ======  ==========  =============================================================
 
 Unused bits read zero. ``BOX.ROWS`` above the block's ``ROWS`` (7) acts as
 ``ROWS``. ``LINE_WORDS`` of 0, or above 256, acts as 256.

@@ -206,7 +206,7 @@ the window. Its radius and weight are
 
 With du and dv in 1/16 units and the coefficients in 1/1024 units, Q has
 18 fraction bits, so i is floor(16 Q' / 2^s) for the real radius Q'. Every
-tap that counts satisfies |du| < 112 and |dv| < 80, so |Q| < 2^29 and a
+tap that counts satisfies ``|du| < 112`` and ``|dv| < 80``, so ``|Q| < 2^29`` and a
 30-bit radius register never wraps for such a tap. Taps that do not count
 may wrap, and their weight is forced to zero.
 
