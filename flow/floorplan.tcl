@@ -35,6 +35,15 @@ set core_area [expr {($macro_area * (1.0 - $tap_share) + $cell_area * (1.0 + $fl
 set core_width [expr {sqrt($core_area * $flow(aspect_ratio))}]
 set core_height [expr {$core_area / $core_width}]
 
+# The outline is frozen from RTL freeze on, so that a later netlist keeps
+# the floorplan. The sizing above is then only reported.
+if {[info exists flow(core_sites)]} {
+  puts [format "floorplan: the netlist asks for a core of %.1f x %.1f um; the frozen core is %d sites by %d rows" \
+    $core_width $core_height $flow(core_sites) $flow(core_rows)]
+  set core_width [expr {$flow(core_sites) * $flow(site_width)}]
+  set core_height [expr {$flow(core_rows) * $flow(row_height)}]
+}
+
 set banks [find_banks]
 if {[llength $banks] != $flow(bank_count)} {
   error "expected $flow(bank_count) $flow(sram) instances, found [llength $banks]"

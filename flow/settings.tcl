@@ -37,6 +37,10 @@ set flow(synth_dont_use) {
 set flow(utilization) 0.44
 set flow(utilization_tolerance) 0.02
 set flow(aspect_ratio) 1.6
+# Frozen outline: a core of 3164.34 x 1977.44 um (6.26 mm2, 1.60:1) in a
+# die of 3184.58 x 2102.56 um, sized for 44% from the netlist of f8492a9
+set flow(core_sites) 6879
+set flow(core_rows) 727
 # Allowance for clock tree, repair and scan growth, as a share of the netlist's cell area
 set flow(growth_allowance) 0.15
 set flow(die_margin) 10.0
