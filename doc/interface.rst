@@ -114,7 +114,9 @@ It has no reset and keeps flowing while the core is in reset.
 Registers
 =========
 
-APB accesses take no wait states: ``apb_pready`` is high in every access
+A write takes effect in its access phase (``apb_psel`` and ``apb_penable``
+both high), and a setup phase alone changes nothing. APB accesses take no
+wait states: ``apb_pready`` is high in every access
 phase once the APB side is out of reset. That side leaves reset two
 ``pclk`` edges after ``presetn`` rises, and an access in those cycles
 waits with ``apb_pready`` low. Addresses are byte addresses of 32-bit

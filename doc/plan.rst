@@ -434,6 +434,9 @@ flops as data shifts through it. No chain ends on a synchronizer's first
 stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind
 ``ewa_clock_gate``, with the test enable tied to ``test_mode``. They stop
 setup, the tap array and the normalizer when no footprint is in flight.
+Some of their registers take the gate as their only load enable, so the
+block filters correctly only with ``test_mode`` low. In test mode every
+gate is open and those registers load on every edge.
 
 Units
 =====

@@ -64,3 +64,9 @@ reason = "handshake request, acknowledge and load request, and the sticky status
 scheme = "qualified"
 from = ["u_config_cdc.snapshot_settings", "u_config_cdc.snapshot_clear"]
 reason = "the snapshot is frozen while the request is high, and the core copies it only after the synchronized request"
+
+# coverage
+[[coverage.exclude]]
+module = "ewa_normalizer"
+text = ["quotient_full[41:40] != '0"]
+reason = "P is a sum of weights times 10-bit samples, so P <= 1023 W, and the rounded quotient of P = 1023 W is 1023 for every weight sum from 1 to 32767; the clamp to 1023 that the specification writes is never taken"

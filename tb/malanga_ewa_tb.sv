@@ -43,6 +43,9 @@ module malanga_ewa_tb;
   localparam int OP_WAIT_PCLK = 15;
   localparam int OP_WAIT_CLK = 16;
   localparam int OP_PIXEL_STALL = 17;
+  localparam int OP_PIXEL_HOLD = 18;
+  localparam int OP_SETUP_ONLY = 19;
+  localparam int OP_TEST_MODE = 20;
 
   localparam logic [7:0] ADDR_LOAD = 8'h18;
 
@@ -130,6 +133,8 @@ module malanga_ewa_tb;
   logic [79:0]  op_mem [MAX_OPS];
   logic [255:0] expect_mem [MAX_FOOTPRINTS];
   logic [255:0] expect_reset_mem [MAX_FOOTPRINTS];
+  logic [63:0]  admission_mem [MAX_FOOTPRINTS];
+  logic [63:0]  admission_reset_mem [MAX_FOOTPRINTS];
 
   string   test_name;
   string   case_dir;
@@ -260,8 +265,10 @@ module malanga_ewa_tb;
     $readmemh({case_dir, "words.hex"}, word_mem);
     $readmemh({case_dir, "apb.hex"}, op_mem);
     $readmemh({case_dir, "expect.hex"}, expect_mem);
+    $readmemh({case_dir, "admission.hex"}, admission_mem);
     if (params[P_RESET_TABLE] != 0) begin
       $readmemh({case_dir, "expect_reset.hex"}, expect_reset_mem);
+      $readmemh({case_dir, "admission_reset.hex"}, admission_reset_mem);
     end
     footprint_count = params[P_FOOTPRINTS];
     word_count = params[P_WORDS];
@@ -284,6 +291,8 @@ module malanga_ewa_tb;
              footprint_count, word_count);
     if (footprint_count == 0 || footprint_count > MAX_FOOTPRINTS || word_count > MAX_WORDS) begin
       fatal($sformatf("run data missing or too large in %s", case_dir));
+    end else if ($isunknown(admission_mem[footprint_count - 1])) begin
+      fatal($sformatf("admission bounds missing in %s", case_dir));
     end
     loaded = 1;
   end
@@ -313,6 +322,18 @@ module malanga_ewa_tb;
   realtime accepted_time [$];
   bit      accepted_after_reset [$];
 
+  // Line words that must and may have been transferred when a footprint is
+  // accepted: every line that the footprint needs, and at most the one
+  // completed line that the writer may hold beyond them.
+  task automatic check_admission(input int index);
+    logic [63:0] bounds;
+    bounds = use_reset_table ? admission_reset_mem[index] : admission_mem[index];
+    if (word_transferred < int'(bounds[31:0]) || word_transferred > int'(bounds[63:32])) begin
+      fail($sformatf("footprint %0d accepted after %0d line words, expected %0d to %0d", index,
+                     word_transferred, bounds[31:0], bounds[63:32]));
+    end
+  endtask
+
   always @(posedge clk) begin
     bit link_free;
     link_free = !fp_valid;
@@ -320,6 +341,7 @@ module malanga_ewa_tb;
       if (in_core_reset) begin
         fail("footprint transferred during core reset");
       end
+      check_admission(fp_link_index);
       accepted_index.push_back(fp_link_index);
       accepted_edge.push_back(edge_count);
       accepted_time.push_back($realtime);
@@ -484,6 +506,7 @@ module malanga_ewa_tb;
 
   // pixel sink with stall bursts
   int     stall_left = 0;
+  int     hold_cycles = 0;
   longint last_ready_low_edge = 0;
   longint head_valid_edge = -1;
   longint first_pixel_edge = -1;
@@ -626,7 +649,11 @@ module malanga_ewa_tb;
       last_progress_edge <= edge_count;
       head_valid_edge = -1;
     end
-    if (stall_left > 0) begin
+    if (hold_cycles > 0) begin
+      stall_left = hold_cycles - 1;
+      hold_cycles = 0;
+      px_ready <= 0;
+    end else if (stall_left > 0) begin
       stall_left--;
       px_ready <= 0;
     end else if (loaded && chance(PIXEL_STREAM, px_stall_percent)) begin
@@ -700,6 +727,22 @@ module malanga_ewa_tb;
     #1;
     apb_psel = 0;
     apb_penable = 0;
+  endtask
+
+  // A setup phase that is never followed by its access phase writes nothing
+  // and starts no load.
+  task automatic apb_setup_only(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                input int cycles);
+    #1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    repeat (cycles) @(posedge pclk);
+    #1;
+    apb_psel = 0;
+    apb_pwrite = 0;
   endtask
 
   task automatic apb_write(input logic [7:0] address, input logic [31:0] data, input bit expect_error);
@@ -873,6 +916,16 @@ module malanga_ewa_tb;
         end
         OP_PIXEL_STALL: begin
           px_stall_percent = data;
+        end
+        OP_PIXEL_HOLD: begin
+          @(negedge clk);
+          hold_cycles = data;
+        end
+        OP_SETUP_ONLY: begin
+          apb_setup_only(aux[31], address, data, aux[15:0]);
+        end
+        OP_TEST_MODE: begin
+          test_mode = data[0];
         end
         default: begin
           fatal($sformatf("APB program: unknown operation %0d at %0d", kind, op));

@@ -6,6 +6,10 @@ Each run gets a folder tests/cases/RUN/ of $readmemh files that the testbench
 
     python3 tests/gen_cases.py [RUN ...]
 
+Besides the pixels, every run checks at each acceptance that the line link has
+delivered every line that the footprint needs and at most one line more
+(admission.hex), because the window moves on demand only.
+
 Runs and the review findings they cover:
 
     run           covers
@@ -16,11 +20,16 @@ Runs and the review findings they cover:
                   sizes from 0.5 samples to the clamps; small chroma ellipse on
                   flat red; Cr with the Cb ellipse on a flat Cr field
     scan          R1 1:1 with the line source a line ahead and 2x vertical zoom
-                  with the line source always valid; rows test direction
+                  with the line source always valid; rows test direction;
+                  one-row footprints on the oldest line while the next one pulls
+                  in a new line
     late_lines    R2 latency with lines arriving late (latency monitor on every
-                  pixel); R5 a line joins the window during every footprint
+                  pixel); R5 a line joins the window during every footprint;
+                  paired Cr footprints whose luma needs a line below their Cb's
+                  chroma rows; chroma rows one line past the luma rows
     rotation      R4 small positive and negative rotations, LATE_ROW read over
-                  APB inside (clear) and beyond (set) the served rotation
+                  APB inside (clear) and beyond (set) the served rotation; a
+                  chroma row just inside its bound that has left the window
     fields        R3 bottom of a field into the next field, crop with borders on
                   all four sides; R7 pictures pushed off each edge; lines that no
                   footprint needs (pan and crop) never block the next field
@@ -29,17 +38,22 @@ Runs and the review findings they cover:
                   on random content
     settings      R10 every setting changed in mid-stream, register map, slave
                   errors, LINE_WORDS changes (0 acting as 256) between fields;
-                  BOX.ROWS above ROWS acting as ROWS
+                  BOX.ROWS above ROWS acting as ROWS; A, B and C saturating;
+                  APB setup phases without an access phase
     status        R12 each status event raised once, read over APB and cleared;
-                  LINE_LENGTH for short, long and cut lines
+                  LINE_LENGTH for short, long and cut lines, and for old-field
+                  lines dropped while a start-of-field footprint waits; BOX.ROWS
+                  of 1 with both boxes empty
     core_reset    core reset alone in mid-traffic with transfers offered in the
                   first cycle after it; recovery at the next field; R10 core
-                  reset and configuration load
+                  reset and configuration load; test mode during a core reset
     apb_reset     APB reset alone in mid-traffic with an access in the first
                   pclk cycle after it; APB reset during a configuration load
                   (SD line length, because the reset restores the defaults)
     sd_rotation   R4 at SD size, v falling by ROWS - 4 lines along a 720-sample
-                  line; R1 with the line source sending a word every cycle
+                  line; R1 with the line source sending a word every cycle;
+                  px_ready held low for exact lengths, so the FIFO fills and
+                  admission stops
 
 R11 (reset synchronizers in scan) is covered by the scan shift simulation and
 R13 by the floorplan check, not by this testbench.
@@ -94,8 +108,12 @@ OP_CORE_RELEASE = 14
 OP_WAIT_PCLK = 15
 OP_WAIT_CLK = 16
 OP_PIXEL_STALL = 17
+OP_PIXEL_HOLD = 18
+OP_SETUP_ONLY = 19
+OP_TEST_MODE = 20
 
 UNLIMITED = 0x7FFFFFFF
+ANY_WORDS = 0x7FFFFFFF
 EVENT_WINDOW = 8
 MID_RESET_WINDOW = 4
 STATUS_ALL = 0xF
@@ -363,19 +381,22 @@ class Case:
         self.emit(op(OP_EVENT_DONE, 0, ident), op(OP_FOOTPRINT_LIMIT, 0, UNLIMITED))
         self.regions.append(Region(ident, here, window + 1, sets))
 
-    def quiet_core_reset(self, cycles=5):
+    def quiet_core_reset(self, cycles=5, test_mode=False):
         """Core reset with every pixel out, at the start of a field.
 
         The footprint source holds the start-of-field footprint and the line source the
         next field's first word during the reset, so both are offered in the first cycle
-        after it.
+        after it. With test_mode, test_mode is high for part of the reset. The clock gates
+        then stay open, so it is never high while a footprint is in flight.
         """
         here = self.position
         self.quiet_resets.add(here)
         self.emit(op(OP_FOOTPRINT_LIMIT, 0, here), op(OP_WORD_LIMIT, 0, self.word_count),
                   op(OP_WAIT_PIXELS, 0, here), op(OP_WAIT_CLK, 0, 10),
-                  op(OP_CORE_RESET, 0, 0),
-                  op(OP_FOOTPRINT_LIMIT, 0, UNLIMITED), op(OP_WORD_LIMIT, 0, UNLIMITED),
+                  op(OP_CORE_RESET, 0, 0))
+        if test_mode:
+            self.emit(op(OP_TEST_MODE, 0, 1), op(OP_WAIT_CLK, 0, 8), op(OP_TEST_MODE, 0, 0))
+        self.emit(op(OP_FOOTPRINT_LIMIT, 0, UNLIMITED), op(OP_WORD_LIMIT, 0, UNLIMITED),
                   op(OP_CORE_RELEASE, 0, cycles))
 
     def mid_core_reset(self, cycles=4):
@@ -428,6 +449,7 @@ class Outcome:
     pixels: list
     line_status: list
     lines_consumed: list = field(default_factory=list)
+    before_start: list = field(default_factory=list)
 
 
 def simulate(case, switches, mid_reset=False):
@@ -436,9 +458,15 @@ def simulate(case, switches, mid_reset=False):
     pixels = []
     line_status = [0] * len(case.lines)
     consumed = []
+    before_start = []
+    awaiting_start = True
     for index, fp in enumerate(case.footprints):
         if index in case.quiet_resets or (mid_reset and index == case.mid_reset):
             model.core_reset()
+            awaiting_start = True
+        if fp.flags & ewa.FLAG_START_OF_FIELD:
+            awaiting_start = False
+        before_start.append(awaiting_start)
         settings = case.settings_for(index, switches)
         while True:
             try:
@@ -454,7 +482,38 @@ def simulate(case, switches, mid_reset=False):
                 next_line += 1
         pixels.append(pixel)
         consumed.append(next_line)
-    return Outcome(pixels, line_status, consumed)
+    return Outcome(pixels, line_status, consumed, before_start)
+
+
+def admission_bounds(case, outcome):
+    """Line words transferred at each acceptance: at least every line needed, at most one more line.
+
+    A footprint that ends the old field needs only the first word of the next
+    field. After a core reset and before the start-of-field footprint the
+    writer drops words without limit.
+    """
+    bounds = []
+    for index, consumed in enumerate(outcome.lines_consumed):
+        if outcome.before_start[index]:
+            bounds.append([0, ANY_WORDS])
+            continue
+        low = 0
+        if consumed:
+            last = case.lines[consumed - 1]
+            low = last.start + (1 if last.sof or not last.eol else len(last.words))
+        high = case.word_count
+        for line in case.lines[consumed:]:
+            if line.eol:
+                high = line.start + len(line.words)
+                break
+        bounds.append([low, high])
+    return bounds
+
+
+def merge_bounds(bounds, more):
+    for entry, other in zip(bounds, more):
+        entry[0] = min(entry[0], other[0])
+        entry[1] = max(entry[1], other[1])
 
 
 def monotone_points(count, start, stop):
@@ -495,6 +554,7 @@ class Expected:
 def expected_pixels(case, mid_reset=False):
     """Expected records and the baseline outcome, with every settings region checked."""
     baseline = simulate(case, {}, mid_reset)
+    bounds = admission_bounds(case, baseline)
     count = len(case.footprints)
     expected = Expected(count)
     for index, pixel in enumerate(baseline.pixels):
@@ -510,6 +570,7 @@ def expected_pixels(case, mid_reset=False):
             expected.sets[index] = sets
         for points in monotone_points(sets, region.start, stop):
             outcome = simulate(case, {region.ident: points}, mid_reset)
+            merge_bounds(bounds, admission_bounds(case, outcome))
             for index, pixel in enumerate(outcome.pixels):
                 inside = region.start <= index <= stop
                 if inside:
@@ -523,7 +584,7 @@ def expected_pixels(case, mid_reset=False):
                                     f"{region.ident} depends on its switch points {points}")
             if outcome.line_status != baseline.line_status:
                 raise CaseError(f"{case.name}: line status depends on region {region.ident}")
-    return expected, baseline, status_must, status_may
+    return expected, baseline, status_must, status_may, bounds
 
 
 # Checks of the generated data against the specification's own promises
@@ -670,7 +731,7 @@ def schedule_limits(case, ops):
 def write_case(case):
     if not case.footprints:
         raise CaseError(f"{case.name}: no footprints")
-    expected, baseline, status_must, status_may = expected_pixels(case)
+    expected, baseline, status_must, status_may, bounds = expected_pixels(case)
     for here, lines in case.line_words_changes:
         if here and baseline.lines_consumed[here - 1] != lines:
             raise CaseError(f"{case.name}: LINE_WORDS changes at footprint {here} with lines "
@@ -679,7 +740,7 @@ def write_case(case):
     reset_expected = None
     reset_outcome = None
     if case.mid_reset is not None:
-        reset_expected, reset_outcome, _, _ = expected_pixels(case, mid_reset=True)
+        reset_expected, reset_outcome, _, _, reset_bounds = expected_pixels(case, mid_reset=True)
         check_mid_reset(case, baseline)
     ops = resolve_ops(case, baseline, status_must, status_may, reset_outcome)
 
@@ -702,11 +763,15 @@ def write_case(case):
               [k << 72 | a << 64 | (d & 0xFFFFFFFF) << 32 | (x & 0xFFFFFFFF) for k, a, d, x in ops])
     write_hex(os.path.join(folder, "expect.hex"), 64,
               [expect_word(expected, i) for i in range(len(case.footprints))])
-    reset_path = os.path.join(folder, "expect_reset.hex")
+    write_hex(os.path.join(folder, "admission.hex"), 16, [high << 32 | low for low, high in bounds])
+    reset_paths = [os.path.join(folder, name) for name in ("expect_reset.hex", "admission_reset.hex")]
     if reset_expected is not None:
-        write_hex(reset_path, 64, [expect_word(reset_expected, i) for i in range(len(case.footprints))])
-    elif os.path.exists(reset_path):
-        os.remove(reset_path)
+        write_hex(reset_paths[0], 64, [expect_word(reset_expected, i) for i in range(len(case.footprints))])
+        write_hex(reset_paths[1], 16, [high << 32 | low for low, high in reset_bounds])
+    else:
+        for path in reset_paths:
+            if os.path.exists(path):
+                os.remove(path)
 
     statuses = 0
     for pixel in baseline.pixels:
@@ -852,7 +917,18 @@ def scan():
             if column == 11:
                 flags |= ewa.FLAG_END_OF_LINE
             case.add_footprint(footprint(u, v, size, size, 0.0, cr=column % 2, flags=flags))
-    case.finish()
+    # One-row boxes: each footprint reads only the oldest line of the window
+    # while the next one needs the line that the writer holds, so the window
+    # must wait for its walk. A third footprint gives the writer time to fill
+    # the next line.
+    case.quiet_change({BOX: 0x200})
+    case.add_field(picture("random", 24, line_words, case.rng))
+    case.add_footprint(footprint(12.0, 6.0, 1.0, 1.0, 0.0, cr=0,
+                                 flags=ewa.FLAG_START_OF_FIELD | ewa.FLAG_END_OF_LINE))
+    for line in range(16):
+        for u, v in ((1.0 + line % 2, line), (12.0, line + 7), (18.0, line + 4)):
+            case.add_footprint(footprint(u, v, 1.0, 1.0, 0.0, cr=0, flags=ewa.FLAG_END_OF_LINE))
+    case.finish(expect=0)
     return case
 
 
@@ -876,6 +952,27 @@ def late_lines():
     # 1:1 block
     case.add_field(picture("random", 12, line_words, case.rng))
     raster(case, range(10), range(width), lambda x, y: (x, y + 0.5), ((1, 0), (0, 1)))
+    # Each Cr reaches a line below its Cb's chroma rows, with its luma rows alone
+    case.add_field(picture("random", 22, line_words, case.rng))
+    settings = ewa.Settings.from_registers(case.registers)
+    for pair in range(8):
+        u = 2.0 + (pair * 3) % 8
+        cb = footprint(u, 2 * pair + 0.5, 4.0, 4.0, 0.0, cr=0,
+                       flags=ewa.FLAG_START_OF_FIELD if pair == 0 else 0)
+        cr = footprint(u + 1, 2 * pair + 2.5, 4.0, 4.0, 0.0, cr=1,
+                       flags=ewa.FLAG_END_OF_LINE if pair == 7 else 0)
+        if max(ewa.precheck(cr, settings).luma.rows) <= max(ewa.precheck(cb, settings).chroma.rows):
+            raise CaseError("late_lines: the Cr footprint needs no line beyond its Cb's chroma rows")
+        case.add_footprints([cb, cr])
+    # chroma rows that reach one line past the luma rows, so that line comes late for chroma alone
+    case.add_field(picture("random", 22, line_words, case.rng))
+    for index in range(14):
+        fp = footprint(2.0 + 2 * (index % 5), index + 0.9375, 1.7, 1.7, 0.0, cr=0,
+                       flags=ewa.FLAG_END_OF_LINE | (ewa.FLAG_START_OF_FIELD if index == 0 else 0))
+        boxes = ewa.precheck(fp, settings)
+        if max(boxes.chroma.rows) != max(boxes.luma.rows) + 1:
+            raise CaseError(f"late_lines: chroma rows {boxes.chroma.rows} do not reach past {boxes.luma.rows}")
+        case.add_footprint(fp)
     case.finish()
     return case
 
@@ -897,6 +994,19 @@ def rotation():
     slope = -(SERVED_FALL + 3.0) / width
     case.add_field(picture("random", 14, line_words, case.rng))
     raster(case, range(5), range(width), lambda x, y: (x, y + 7.5 + slope * x), ((1, 0), (0, 1)))
+    case.check_status(expect=ewa.STATUS_LATE_ROW)
+    # A tall ellipse whose chroma rows reach line 3, one line above its luma rows
+    # and just inside the chroma bound. The window has moved on to line 10, so
+    # that line has left and LATE_ROW is set.
+    case.add_field(picture("random", 14, line_words, case.rng))
+    settings = ewa.Settings.from_registers(case.registers)
+    tall = footprint(8.0, 6.25, 2.5, 0.75, 0.0, cr=0, flags=ewa.FLAG_END_OF_LINE)
+    boxes = ewa.precheck(tall, settings)
+    if min(boxes.chroma.rows) != 3 or min(boxes.luma.rows) != 4:
+        raise CaseError(f"rotation: tall ellipse rows {boxes.luma.rows} and {boxes.chroma.rows}")
+    case.add_footprint(footprint(9.0, 8.5, 4.0, 4.0, 0.0, cr=0,
+                                 flags=ewa.FLAG_START_OF_FIELD | ewa.FLAG_END_OF_LINE))
+    case.add_footprint(tall)
     case.check_status(expect=ewa.STATUS_LATE_ROW)
     case.finish(expect=0)
     return case
@@ -996,6 +1106,11 @@ def settings():
     case.emit(op(OP_WRITE, LOAD, 0xFFFFFFFF), op(OP_EVENT_DONE, 0, 0),
               op(OP_READ, LOAD, 0, 0xFFFFFFFF), op(OP_READ, STATUS, 0, 0xFFFFFFFF))
     case.registers.update({address: mask for address, mask in WRITABLE.items()})
+    # setup phases that never reach their access phase write nothing and start no load
+    for address in (SHARPNESS, BOX, STATUS):
+        case.emit(op(OP_SETUP_ONLY, address, 0x12345612, 1 << 31 | 3))
+    case.emit(op(OP_READ, SHARPNESS, 0xFF, 0xFFFFFFFF), op(OP_READ, BOX, 0x307, 0xFFFFFFFF),
+              op(OP_READ, LOAD, 0, 0xFFFFFFFF))
     case.start({SHARPNESS: 0x40, COLUMNS: (line_words - 1) << 16, LINES: 15 << 16, BOX: 0x307,
                 LINE_WORDS: line_words})
 
@@ -1013,6 +1128,21 @@ def settings():
     raster(case, range(8, 10), range(width), mapping, jacobian, sof=False)
     case.live_change([("write", SHARPNESS, 0x28), ("write", BOX, BOX_FULL)])
     raster(case, range(10, 12), range(width), mapping, jacobian, sof=False)
+
+    # Sharpness 0xA0 with A or C at 16 and B at +-7.9, on random content. Every
+    # scaled coefficient saturates, A and C from products between 2^23 and
+    # 3 * 2^22, so the clamp must look at every bit above its range.
+    case.quiet_change({SHARPNESS: 0xA0})
+    for index in range(6):
+        flags = ewa.FLAG_END_OF_LINE if index == 5 else 0
+        case.add_footprint(footprint(2.0 + 3.5 * index, 11.375, 0.5, 16.0, 0.0, cr=index % 2, flags=flags))
+    for index in range(6):
+        flags = ewa.FLAG_END_OF_LINE if index == 5 else 0
+        case.add_footprint(footprint(2.375 + 3.5 * index, 10.0 + 0.25 * index, 16.0, 0.5, 0.0, cr=index % 2,
+                                     flags=flags))
+    for index, b in enumerate((7.9, -7.9, 7.9, -7.9)):
+        flags = ewa.FLAG_END_OF_LINE if index == 3 else 0
+        case.add_footprint(footprint(6.3 + 4 * index, 11.3, 16.0, 16.0, b, cr=index % 2, flags=flags))
 
     # shorter lines from the next field on, and BOX.ROWS written one above ROWS
     line_words = 5
@@ -1085,10 +1215,39 @@ def status():
     case.add_field(rows, count=10)
     for index, cr in enumerate((0, 1, 0, 1, 1, 0)):
         flags = ewa.FLAG_START_OF_FIELD if index == 0 else 0
+        if index == 5:
+            flags |= ewa.FLAG_END_OF_LINE
         case.add_footprint(footprint(4.0 + index, 4.5, 1.0, 1.0, 0.0, cr=cr, flags=flags))
         if index == 1:
             case.check_status(expect=ewa.STATUS_LINE_LENGTH)
     case.check_status(expect=ewa.STATUS_CHROMA_ORDER)
+
+    # LINE_LENGTH from a short and a long old-field line that no footprint
+    # needs, so the writer drops it while the next start-of-field footprint waits
+    for kind in ("short", "long", "none"):
+        for y in range(12):
+            luma, chroma = rows[y]
+            words = make_line(line_words, luma, chroma, case.rng)
+            if y == 9 and kind == "short":
+                words = words[:2 * line_words - 3]
+            if y == 9 and kind == "long":
+                words = words + words[:2]
+            case.add_line(words, sof=(y == 0))
+        raster(case, range(1, 4), range(0, width, 3), lambda x, y: (x + 0.5, y + 0.5), one_to_one)
+        case.check_status(expect=0 if kind == "short" else ewa.STATUS_LINE_LENGTH)
+
+    # BOX.ROWS of 1 with the center line outside the chroma bound: both boxes
+    # are empty, so the pixel is black and no status is set
+    case.quiet_change({BOX: 0x200})
+    case.add_field(rows, count=10)
+    case.add_footprint(footprint(4.0, 4.0, 1.0, 1.0, 0.0, cr=0,
+                                 flags=ewa.FLAG_START_OF_FIELD | ewa.FLAG_END_OF_LINE))
+    outside = footprint(8.5, 4.9375, 0.3, 6.0, 0.0, cr=0, flags=ewa.FLAG_END_OF_LINE)
+    boxes = ewa.precheck(outside, ewa.Settings.from_registers(case.registers))
+    if not boxes.luma.empty or not boxes.chroma.empty or not boxes.chroma.words:
+        raise CaseError(f"status: the one-row footprint has boxes {boxes.luma} and {boxes.chroma}")
+    case.add_footprint(outside)
+    case.check_status(expect=0)
     case.finish(expect=0)
     return case
 
@@ -1133,8 +1292,10 @@ def core_reset():
     # recovery at the next field
     case.add_field(picture("random", 12, line_words, case.rng))
     raster(case, range(0, 10), range(width), mapping, ((1, 0), (0, 1)))
-    # a reset at the field boundary, the first footprint needing only the first lines
-    case.quiet_core_reset()
+    # A reset at the field boundary, the first footprint needing only the first
+    # lines. Test mode, raised during the reset, passes the reset port straight
+    # to the core, which must stay quiet.
+    case.quiet_core_reset(test_mode=True)
     for address in (SHARPNESS, COLUMNS, LINES, BOX, LINE_WORDS):
         case.emit(op(OP_READ, address, case.registers[address], 0xFFFFFFFF))
     case.add_field(picture("random", 12, line_words, case.rng))
@@ -1179,6 +1340,9 @@ def sd_rotation():
     jacobian = ((math.cos(slope), -math.sin(slope)), (math.sin(slope), math.cos(slope)))
     case.add_field(picture("random", 10, line_words, case.rng))
     raster(case, range(2), range(width), lambda x, y: (x, y + 4.5 + math.tan(slope) * x), jacobian)
+    # px_ready held low while footprints keep coming: the FIFO fills and admission stops
+    for number, cycles in enumerate((150, 47, 48, 49, 50, 51, 52, 53, 54, 300)):
+        case.emit(op(OP_WAIT_FOOTPRINTS, 0, 100 + 120 * number), op(OP_PIXEL_HOLD, 0, cycles))
     case.finish(expect=0)
     return case
 
