@@ -15,26 +15,43 @@ SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check \
         check-reset test-reset-check check-scan-shift test-scan-shift-check
 
-# Every step runs in its own make, in the build folder CI_DIR, and the first
-# failure ends the run.
+# Every step runs in its own make, in the build folder CI_DIR. The sign-off
+# command's function checks take the longest and need none of the layout,
+# so they run beside the other steps, which go in order until the first
+# failure. The count waits for both.
+CI_FUNCTION_THREADS ?= 7
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/summary.txt
-	@passed=0; failed=0; left="$(CI_STEPS)"; \
-	for step in $(CI_STEPS); do \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-function BUILD_DIR=$(CI_DIR) THREADS=$(CI_FUNCTION_THREADS) \
+	  > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
+	passed=0; failed=0; left="$(filter-out function,$(CI_STEPS))"; \
+	for step in $(filter-out function,$(CI_STEPS)); do \
 	  left=$${left#$$step}; left=$${left# }; \
 	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
+	  step_start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step BUILD_DIR=$(CI_DIR); then \
 	    passed=$$((passed + 1)); \
-	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	    echo "ci: $$step passed in $$(($$(date +%s) - step_start)) s"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "ci: $$step FAILED after $$(($$(date +%s) - start)) s"; \
+	    echo "ci: $$step FAILED after $$(($$(date +%s) - step_start)) s"; \
 	    break; \
 	  fi; \
 	done; \
 	if [ -n "$$left" ] && [ $$failed -gt 0 ]; then echo "ci: not run: $$left"; fi; \
+	echo "ci: function (lock, design, bench, coverage, mutants), beside the steps above"; \
+	if wait $$function_pid; then \
+	  passed=$$((passed + 1)); \
+	  cat $(CI_DIR)/function.log; \
+	  echo "ci: function passed, $$(($$(date +%s) - start)) s from the start"; \
+	else \
+	  failed=$$((failed + 1)); \
+	  cat $(CI_DIR)/function.log; \
+	  echo "ci: function FAILED, $$(($$(date +%s) - start)) s from the start"; \
+	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
 
@@ -42,9 +59,9 @@ ci:
 ci-model:
 	python3 model/tests/run_all.py
 
-# Design description, testbench and mutants on the RTL
+# Design description, testbench, coverage and mutants on the RTL
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-function
 
 # Layout through detailed placement, with its supplies
 ci-place: place check-supply test-supply-check
