@@ -84,7 +84,7 @@ define layout_stage
 endef
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
-        global_route route fill final gds views handoff pin-order picture route-picture \
+        global_route route fill final gds views handoff pin-order picture route-picture layout-picture \
         check-floorplan check-final-floorplan test-floorplan-check signoff signoff-early clean
 
 all: handoff
@@ -214,6 +214,11 @@ route-picture: final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(abspath $(BUILD_DIR))/routed.png \
 	  PICTURE_RESOLUTION=2.5 PICTURE_NETS=1 openroad -gui -exit flow/picture.tcl >> $(LOGS)/route_picture.log 2>&1
 
+# The README's picture of the final layout: routing layers and macros
+layout-picture: gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_DIR)/$(DESIGN).gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=doc/layout.png > $(LOGS)/layout_picture.log 2>&1
+
 # Floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = CHECK_DEF=$(1) openroad -no_splash -exit scripts/check_floorplan.tcl
 
@@ -235,10 +240,11 @@ test-floorplan-check: place
 # layout, supplies, equivalence of the placed netlist, four-state reset and
 # scan shift simulations
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-final-floorplan check-supply check-equivalence check-reset check-scan-shift || status=1; \
 	exit $$status
 

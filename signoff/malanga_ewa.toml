@@ -70,3 +70,25 @@ reason = "the snapshot is frozen while the request is high, and the core copies 
 module = "ewa_normalizer"
 text = ["quotient_full[41:40] != '0"]
 reason = "P is a sum of weights times 10-bit samples, so P <= 1023 W, and the rounded quotient of P = 1023 W is 1023 for every weight sum from 1 to 32767; the clamp to 1023 that the specification writes is never taken"
+
+# inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and APB address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+         "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in these bits, so writes ignore them"
+
+[[allow]]
+what = "unread_input"
+names = ["fp_u[0]", "fp_u[1]", "fp_v[0]", "fp_v[1]"]
+reason = "the center keeps six fraction bits at the port for the address generator, and the radius uses it to 1/16 of a sample"
+
+# registers that synthesis joins
+[[retimed]]
+registers = ["u_setup.*"]
+reason = "synthesis joins setup's seed registers that hold equal or constant bits from reset on, so they have no partner by name; the equivalence check proves the placed netlist equal to the RTL with registers free"
