@@ -41,3 +41,15 @@ B5     +0.537    0         +0.041
 
 The sign-off modes keep their own case analysis, so neither flow setting
 hides a real path.
+
+With ``ROWS`` at 7 (B15, the same flow as B16) setup at placement is
+-0.989 ns before repair (65 endpoints, TNS -28.0 ns, worst at
+``u_precheck.high_a_1[19]``) and +0.684 ns after it. The worst placed
+paths after repair, from ``placed_setup.rpt`` (ss, ideal clocks):
+
+.. code-block:: text
+
+   0.684  u_tap_array.gen_lane[8].u_lane.weight_late[0] -> u_tap_array.weight_4[11]
+   0.743  u_tap_array.gen_lane[8].u_lane.weight_late[0] -> u_tap_array.weight_4[9]
+   0.747  u_setup.operand[48]                            -> u_setup.product_a_du[21]
+   0.762  fp_b[3]                                        -> u_precheck.high_b_1[14]
