@@ -72,7 +72,6 @@ Open, from S8 (SIGNOFF FAIL):
   (bd93e02).
 - `record`: `runs/signoff.csv` did not exist yet.
 
-SIGNOFF_RERUN
 
 Known weaknesses:
 
