@@ -80,8 +80,9 @@ Known weaknesses:
 - The general mutant draw passes with no margin.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
   only the sign-off command finds ([runs/antenna.rst](runs/antenna.rst)).
-- The SRAMs are clocked about 2.6 ns before the flops; it meets timing
-  but costs margin on the address and read-data paths.
+- The SRAM clock pins and their capture flops are balanced with each
+  other at about 1.1 ns of latency, 2.6 ns ahead of the other flops. That
+  meets timing, but it takes margin from the address paths into the SRAMs.
 - The IR drop is computed with the block's met5 straps as ideal supplies,
   because the chip's grid continues over them; the chip's own drop adds.
 
