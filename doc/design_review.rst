@@ -7,7 +7,7 @@ specification's limits, by reading and arithmetic only. Reviewers worked
 concrete cases through the plan and reported faults that they could show.
 A second round of cases followed on the specification. Each case below
 held for the plan, and each fix is now part of the specification
-(``doc/plan.rst``). The last column names the testbench run (``+test=``)
+("Malanga-EWA specification and plan"). The last column names the testbench run (``+test=``)
 or flow run that covers it.
 
 First round

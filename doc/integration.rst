@@ -6,8 +6,8 @@ Malanga-EWA is hardened flat as one macro, ``malanga_ewa``, with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` banks inside. This note is for the
 chip team that places it between the input block, the address generator
 and the mixer. Ports, registers and their behaviour are in the interface
-specification (``doc/interface.rst``), and the arithmetic in the
-specification (``doc/plan.rst``).
+specification ("Malanga-EWA interface"), and the arithmetic in the
+specification ("Malanga-EWA specification and plan").
 
 Views
 =====

@@ -3,7 +3,7 @@ Malanga-EWA interface
 ==============================
 
 This is what a neighbor of the block sees at its ports and registers. The
-arithmetic behind each pixel is in the specification (``doc/plan.rst``).
+arithmetic behind each pixel is in "Malanga-EWA specification and plan".
 
 Links
 =====

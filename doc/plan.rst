@@ -15,7 +15,7 @@ delivers one 4:2:2 pixel every six cycles or better, which is
 This document is the specification. The reference model in ``model/``
 follows it bit for bit, and the testbench takes its expected pixels from
 that model. Ports, registers and the outcome of colliding requests are in
-the interface specification (``doc/interface.rst``).
+the interface specification, "Malanga-EWA interface".
 
 Data flow
 =========
