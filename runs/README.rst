@@ -32,6 +32,7 @@ S6   twelve sign-off checks on B15                                             s
 S7   DRC and LVS on B15                                                        sign-off       --      --     --     --        0    43,383 / 44.5  ``antenna.rst``
 B16  final scripts, RTL of f8492a9                                             final          0.361   0      0.100  0         0    43,792 / 44.4  ``routing.rst``
 S8   whole sign-off, clean checkout of f8d25e8                                 sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
+S9   whole sign-off, clean checkout of bd93e02: PASS                           sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
 ===  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

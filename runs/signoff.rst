@@ -45,3 +45,37 @@ Causes and fixes:
 * ``mutants``: the testbench of f8d25e8 caught 24 of 30. The better tests
   of 9f003cc caught 26 of 30 and 18 of 20 in CI.
 * ``record``: there was no ``runs/signoff.csv``. The next run records it.
+
+S9: signed off
+--------------
+
+S9 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+bd93e02, which allows the ignored inputs and lists setup's joined
+registers, with the testbench of 9f003cc. Every check that applies passed:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  coverage     4 of 4 items passed      lines 936 of 936, branches 297 of 297
+   PASS  mutants      2 of 2 items passed      26 of 30, control 18 of 20
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed      0.09% on VSS, 0.08% on VDD
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS malanga_ewa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal S8's: setup slack +0.616 ns, hold slack +0.112 ns,
+power 134.0 mW (76.0 mW of it in the SRAMs), clock latency 4.01 ns, clock
+skew 0.257 ns, port skew 0.200 ns, clock slew 129 ps, utilization 44.4%.
+The project's own checks after it passed as well: floorplan and
+utilization of the final layout, supplies, equivalence of the placed
+netlist (26 s), the four-state reset simulation and the scan shift
+simulation through all nine chains. The run took 48 minutes after the
+flow, 45 of them in DRC. ``runs/signoff.csv`` is the command's record of
+this run.
+
+Not judged here: ``frozen`` (no ECO yet), ``rebuilt`` (no committed
+views), ``levels`` (a flat block) and ``faults`` (no project-specific
+fault is listed).

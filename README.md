@@ -11,73 +11,66 @@ six cycles (13.5 Mpixel/s).
 
 ![Routed layout: met2 to met4 and the SRAM outlines](doc/layout.png)
 
-The picture shows the routed layout of run S8 (commit f8d25e8), with the
-routing layers met2 to met4 and the SRAMs, drawn by `make layout-picture`.
+The picture shows the signed-off layout of run S9 (commit bd93e02), with
+the routing layers met2 to met4 and the SRAMs, drawn by
+`make layout-picture`.
 
 ## Targets and results
 
-Figures are from the sign-off command's whole run on a clean checkout of
-commit f8d25e8 (`make signoff`, run S8 in [runs/](runs/README.rst)) unless
-the row names another run. Timing is signed off at ss_100C_1v60 with
-maximum RC and ff_n40C_1v95 with minimum RC, with 5% OCV (10% on the
-SRAMs, whose views are typical only, so SRAM paths are estimates).
+The block is signed off: the sign-off command's whole run on a clean
+checkout of commit bd93e02 (`make signoff`, run S9 in
+[runs/](runs/README.rst)) ends in SIGNOFF PASS, and the project's own
+checks pass after it. Figures are from that run unless the row names
+another. Timing is signed off at ss_100C_1v60 with maximum RC and
+ff_n40C_1v95 with minimum RC, with 5% OCV and 10% on the SRAMs, whose
+views are typical only, so SRAM paths and power are estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.616 ns | S8, slack |
-| hold | at ff as well, 50 ps uncertainty | hold slack +0.112 ns | S8, slack |
-| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner (45 of 45 items) | S8, slack |
-| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival | S8, sdc, slack |
-| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel | bench `workload` |
-| latency | at most 24 cycles | 23 cycles | bench `workload` |
-| bypass latency | exactly 2 cycles | 2 cycles | bench `workload` |
-| utilization | 44% | 44.4% (cells, taps and macros over the core) | S8, placement |
+| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.616 ns | S9, slack |
+| hold | at ff as well, 50 ps uncertainty | hold slack +0.112 ns | S9, slack |
+| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner (45 of 45 items) | S9, slack |
+| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival | S9, sdc, slack |
+| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel | S9, goals (bench `workload`) |
+| latency | at most 24 cycles | 23 cycles | S9, goals |
+| bypass latency | exactly 2 cycles | 2 cycles | S9, goals |
+| utilization | 44% | 44.4% (cells, taps and macros over the core) | S9, placement |
 | outline | about 1.6:1, long side east-west | core 3164.3 x 1977.4 um (1.60:1), die 3184.6 x 2102.6 um | frozen at 9e27fa8 |
 | pin edges | fp north; ln, bypass_in west; px, bypass_out east; APB, clocks, scan south | as specified | floorplan check |
-| layers | signals li1 to met4, grid met4 and met5 | as specified | S8, routing |
-| static IR drop | within 2% per rail, SRAMs at 5 mW | 0.08% on VDD | S8, ir |
-| power | (no target) | 134 mW, with the SRAMs at 5 mW each | S8, power |
+| layers | signals li1 to met4, grid met4 and met5 | as specified | S9, routing |
+| static IR drop | within 2% per rail, SRAMs at 5 mW | 0.08% on VDD, 0.09% on VSS | S9, ir |
+| power | (no target) | 134.0 mW, 76.0 mW of it in the SRAMs | S9, power |
 | size | about 38,000 cells (ROWS 6 to 8) | 38,499 at ROWS 7 (33,705 at 6, 41,167 at 8) | [trial synthesis](runs/trial_synthesis.rst) |
-| DRC, LVS | clean | clean (SRAMs black boxes) | S8, drc, lvs |
+| DRC, LVS | clean | clean, SRAMs as the kit's black boxes | S9, drc, lvs |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants caught | S9 |
 
 ## Status
+
+Closed and signed off at bd93e02 (S9): specification, reference model,
+full RTL at `ROWS` = 7, the self-checking testbench, the review table, the
+flow from synthesis to GDS and the hand-off views (GDS, LEF, Liberty at
+three corners, netlist, SPEF at three corners, SDC and the pin order), and
+CI. `signoff/pending` is empty because nothing is open.
 
 RTL freeze is declared at commit f8492a9, the last change to `rtl/`. From
 there on an RTL change needs a reason from a report, a review or a failing
 test. The outline is frozen at 9e27fa8.
 
-Closed:
+The requirements plan nine SRAMs. The trial synthesis set `ROWS`, the rows
+walked in parallel, to 7 by the plan's own rule (the count nearest 38,000),
+so the block has eight banks and a 7-line window, which serves rotations
+of about 0.24 degrees at 1:1 instead of 0.3.
 
-- Specification, reference model, full RTL at `ROWS` = 7, the self-checking
-  testbench (twelve runs), the review table, the flow from synthesis to GDS
-  and hand-off views, CI.
-- In the whole sign-off run S8, 26 checks pass: lock, design, size, bench,
-  coverage (100% of lines and branches, one written exclusion), crossings,
-  antenna, equiv, placement, grid, parasitics, electrical, slack, corners,
-  macros, gatesim, power, constrained, clocks, exceptions, routing, sdc,
-  ir, lvs, drc and goals.
-- The project's own checks pass on the final layout: floorplan and
-  utilization, supplies, equivalence of the placed netlist, the four-state
-  reset simulation and the scan shift simulation through all nine chains.
-
-Open, from S8 (SIGNOFF FAIL):
-
-- `mutants`: 24 of 30 caught on f8d25e8. The better tests of 9f003cc catch
-  26 of 30 and 18 of 20 in CI; the four left change no output (their
-  analysis is in the testbench's commit).
-- `structure`: 16 unread inputs that the specification ignores, now
-  allowed with their reasons (bd93e02).
-- `rtl`: 815 registers of setup that synthesis joins have no partner by
-  name; equivalence proves them, and they are now listed as moved
-  (bd93e02).
-- `record`: `runs/signoff.csv` did not exist yet.
-
+What comes next is the foundry's late kit update, taken by ECO on the
+routed database of this close.
 
 Known weaknesses:
 
 - Some registers take a clock gate as their only load enable, so the block
   filters correctly only with `test_mode` low (stated in the specification).
-- The general mutant draw passes with no margin.
+- The general mutant draw passes with no margin (26 of 30). The four
+  survivors change no output; their analysis is in the testbench's commit
+  9f003cc.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
   only the sign-off command finds ([runs/antenna.rst](runs/antenna.rst)).
 - The SRAM clock pins and their capture flops are balanced with each
@@ -85,6 +78,8 @@ Known weaknesses:
   meets timing, but it takes margin from the address paths into the SRAMs.
 - The IR drop is computed with the block's met5 straps as ideal supplies,
   because the chip's grid continues over them; the chip's own drop adds.
+- Setup's seed registers that synthesis joins are judged by the equivalence
+  proof and the sign-off command's random runs, not register by register.
 
 ## Building and testing
 
@@ -98,7 +93,7 @@ supply check, the floorplan check, equivalence of the placed netlist with
 the RTL, the sign-off command's early check on the placed design, and the
 project's four-state reset and scan shift simulations. Each of the
 project's own checks is also run on a bad input and must fail there. It
-took 13 minutes on a fresh clone.
+took 12 minutes on a fresh clone with an empty HOME.
 
 | target | result |
 |---|---|
