@@ -50,7 +50,7 @@ Closed and signed off at bd93e02 (S9): specification, reference model,
 full RTL at `ROWS` = 7, the self-checking testbench, the review table, the
 flow from synthesis to GDS and the hand-off views (GDS, LEF, Liberty at
 three corners, netlist, SPEF at three corners, SDC and the pin order), and
-CI. `signoff/pending` is empty because nothing is open.
+CI. There is no `signoff/pending`, since nothing is open.
 
 RTL freeze is declared at commit f8492a9, the last change to `rtl/`. From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -68,9 +68,13 @@ Known weaknesses:
 
 - Some registers take a clock gate as their only load enable, so the block
   filters correctly only with `test_mode` low (stated in the specification).
-- The general mutant draw passes with no margin (26 of 30). The four
-  survivors change no output; their analysis is in the testbench's commit
-  9f003cc.
+- The general mutant draw passes with no margin (26 of 30). Of the four
+  survivors, two in the pre-check (lines 495 and 501) change only how the
+  outermost columns are taken, and a one-off enumeration of every reachable
+  column pattern, not kept in the project, found no footprint that shows
+  them. In the walker, line 184 only adds the read of a bank whose lane
+  weights are zero, and line 253 lets `fp_ready` rise a cycle earlier at a
+  field start, a cycle that the specification leaves free.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
   only the sign-off command finds ([runs/antenna.rst](runs/antenna.rst)).
 - The SRAM clock pins and their capture flops are balanced with each
