@@ -116,3 +116,9 @@ max = 24
 figure = "bench_bypass_latency_cycles"
 min = 2
 max = 2
+
+# outline frozen at RTL freeze: 44% utilization, about 1.6:1, long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 6690000
+max = 6700000
