@@ -70,11 +70,12 @@ Known weaknesses:
   filters correctly only with `test_mode` low (stated in the specification).
 - The general mutant draw passes with no margin (26 of 30). Of the four
   survivors, two in the pre-check (lines 495 and 501) change only how the
-  outermost columns are taken, and a one-off enumeration of every reachable
-  column pattern, not kept in the project, found no footprint that shows
-  them. In the walker, line 184 only adds the read of a bank whose lane
-  weights are zero, and line 253 lets `fp_ready` rise a cycle earlier at a
-  field start, a cycle that the specification leaves free.
+  outermost columns are taken. An enumeration of every reachable column
+  pattern in the model tests (`model/tests/test_precheck_columns.py`) finds
+  no footprint that shows them. In the walker, line 184 only adds the read
+  of a bank whose lane weights are zero, and line 253 lets `fp_ready` rise
+  a cycle earlier at a field start, a cycle that the specification leaves
+  free.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
   only the sign-off command finds ([runs/antenna.rst](runs/antenna.rst)).
 - The SRAM clock pins and their capture flops are balanced with each
