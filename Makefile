@@ -59,6 +59,8 @@ FINAL_KEY := $(call content_key,$(FILL_KEY),flow/final.tcl)
 GDS_KEY := $(call content_key,$(FINAL_KEY),flow/gds.py)
 VIEWS_KEY := $(call content_key,$(FINAL_KEY),flow/views.tcl)
 
+include eco/eco_kit.mk
+
 SRAM_LIB := $(BUILD_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 NETLIST := $(BUILD_DIR)/1_synth.v
