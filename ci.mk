@@ -13,7 +13,7 @@ SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 
 .PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equivalence ci-signoff-early ci-reset ci-scan-shift \
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check \
-        check-reset test-reset-check check-scan-shift test-scan-shift-check
+        check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
 # Every step runs in its own make, in the build folder CI_DIR. The sign-off
 # command's function checks take the longest and need none of the layout,
@@ -79,8 +79,8 @@ ci-signoff-early: place
 # Control outputs after reset, on the synthesized netlist
 ci-reset: check-reset test-reset-check
 
-# Shift through every scan chain of the placed netlist
-ci-scan-shift: check-scan-shift test-scan-shift-check
+# Shift through every scan chain of the placed netlist, then one capture
+ci-scan-shift: check-scan-shift test-scan-shift-check test-scan-capture-check
 
 # Supplies
 SUPPLY_CHECK = CHECK_ODB=$(1) $(RUN_LAYOUT) scripts/check_supply.tcl
@@ -157,3 +157,10 @@ test-scan-shift-check: place
 	  $(RUN_LAYOUT) tests/cases/broken_chain.tcl > $(LOGS)/broken_chain_netlist.log 2>&1 \
 	  || { tail -20 $(LOGS)/broken_chain_netlist.log; exit 1; }
 	$(call simulate_netlist,$(BUILD_DIR)/broken_chain.v,scripts/scan_shift_tb.sv,broken_chain,FAIL,+chains=$(SCAN_CHAINS))
+
+# The placed netlist with the setup gate open in capture must fail the check
+test-scan-capture-check: place
+	@FAULT_INPUT=$(PLACED_ODB) FAULT_OUTPUT=$(BUILD_DIR)/open_gate.v \
+	  $(RUN_LAYOUT) tests/cases/open_gate.tcl > $(LOGS)/open_gate_netlist.log 2>&1 \
+	  || { tail -20 $(LOGS)/open_gate_netlist.log; exit 1; }
+	$(call simulate_netlist,$(BUILD_DIR)/open_gate.v,scripts/scan_shift_tb.sv,open_gate,FAIL,+chains=$(SCAN_CHAINS))

@@ -432,11 +432,14 @@ chain 8 on ``pclk``, so no lockup latches are needed. In test mode
 shift, because a synchronizer stage in a chain would clear the domain's
 flops as data shifts through it. No chain ends on a synchronizer's first
 stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind
-``ewa_clock_gate``, with the test enable tied to ``test_mode``. They stop
+``ewa_clock_gate``, with the test enable driven by ``scan_en``. They stop
 setup, the tap array and the normalizer when no footprint is in flight.
-Some of their registers take the gate as their only load enable, so the
-block filters correctly only with ``test_mode`` low. In test mode every
-gate is open and those registers load on every edge.
+Every gate is open while a scan chain shifts, and in a capture cycle it
+works as in function, so a register whose only load enable is its gate
+(a tap lane's radius, for one) keeps its value when the enable is low,
+and the enable logic is tested by scan. The block filters correctly
+whenever ``scan_en`` is low, whatever ``test_mode`` holds. The scan
+simulation checks a capture cycle with setup's gate closed.
 
 Units
 =====

@@ -11,7 +11,7 @@ module ewa_normalizer
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // sums of one kind
   input  logic        sum_valid,
@@ -94,10 +94,10 @@ module ewa_normalizer
   logic [9:0]  chroma_value;
 
   ewa_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (sum_valid || valid_1 || valid_2),
-    .test_mode (test_mode),
-    .gated_clk (gated_clk)
+    .clk         (clk),
+    .enable      (sum_valid || valid_1 || valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -15,7 +15,7 @@ module ewa_setup
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 test_mode,
+  input  logic                                 scan_en,
 
   // accepted footprint
   input  logic                                 fp_accept,
@@ -443,10 +443,10 @@ module ewa_setup
 
   for (genvar candidate = 0; candidate < 3; candidate++) begin : gen_group
     ewa_clock_gate u_group_gate (
-      .clk       (clk),
-      .enable    (expand_active && int'(expand_group) == candidate),
-      .test_mode (test_mode),
-      .gated_clk (group_clk[candidate])
+      .clk         (clk),
+      .enable      (expand_active && int'(expand_group) == candidate),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[candidate])
     );
 
     for (genvar index = 0; index < GROUP; index++) begin : gen_row

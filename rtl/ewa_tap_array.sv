@@ -13,7 +13,7 @@ module ewa_tap_array
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                test_mode,
+  input  logic                                scan_en,
 
   // column token from the walker
   input  logic                                col_valid,
@@ -97,17 +97,17 @@ module ewa_tap_array
   assign pipeline_active = |valid_stage;
 
   ewa_clock_gate u_radius_gate (
-    .clk       (clk),
-    .enable    (col_valid),
-    .test_mode (test_mode),
-    .gated_clk (radius_clk)
+    .clk         (clk),
+    .enable      (col_valid),
+    .test_enable (scan_en),
+    .gated_clk   (radius_clk)
   );
 
   ewa_clock_gate u_pipeline_gate (
-    .clk       (clk),
-    .enable    (pipeline_active),
-    .test_mode (test_mode),
-    .gated_clk (pipeline_clk)
+    .clk         (clk),
+    .enable      (pipeline_active),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
   );
 
   // column control pipeline

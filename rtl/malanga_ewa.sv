@@ -234,15 +234,15 @@ module malanga_ewa #(
 
   ewa_clock_gate u_setup_gate (
     .clk       (clk),
-    .enable    (fp_accept || setup_busy),
-    .test_mode (test_mode),
+    .enable      (fp_accept || setup_busy),
+    .test_enable (scan_en),
     .gated_clk (setup_clk)
   );
 
   ewa_setup #(.ROWS(ROWS)) u_setup (
     .clk                  (setup_clk),
     .rst_n                (core_rst_n),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .fp_accept            (fp_accept),
     .accept_flags         (accept_flags),
     .luma_nonempty        (luma_nonempty),
@@ -418,7 +418,7 @@ module malanga_ewa #(
   ewa_tap_array #(.ROWS(ROWS)) u_tap_array (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .col_valid       (col_valid),
     .col_first       (col_first),
     .col_last        (col_last),
@@ -447,7 +447,7 @@ module malanga_ewa #(
   ewa_normalizer u_normalizer (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .sum_valid         (sum_valid),
     .sum_kind          (sum_kind),
     .sum_box_empty     (sum_box_empty),

@@ -1,4 +1,4 @@
-// Shift through every scan chain of a placed netlist, in four states
+// Shift through every scan chain of a placed netlist, then one capture, in four states
 `timescale 1ns/1ps
 module scan_shift_tb;
 
@@ -9,6 +9,7 @@ module scan_shift_tb;
   logic             clk = 0;
   logic             pclk = 0;
   logic [CHAINS-1:0] scan_in = '0;
+  logic             scan_en = 1;
   logic [CHAINS-1:0] scan_out;
 
   logic        fp_ready;
@@ -55,7 +56,7 @@ module scan_shift_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .test_mode   (1'b1),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
@@ -71,6 +72,7 @@ module scan_shift_tb;
   // Chain lengths and clocks from the flow's list: chain, clock, position, register
   int lengths [CHAINS];
   bit on_pclk [CHAINS];
+  bit gated_kept [CHAINS][int];
   bit loaded = 0;
 
   initial begin
@@ -94,6 +96,9 @@ module scan_shift_tb;
       end
       lengths[chain] = position + 1 > lengths[chain] ? position + 1 : lengths[chain];
       on_pclk[chain] = domain == "pclk";
+      if (domain == "clk" && register.substr(0, 19) == "u_setup.product_a_du") begin
+        gated_kept[chain][position] = 1;
+      end
     end
     $fclose(file);
     foreach (lengths[index]) begin
@@ -147,8 +152,63 @@ module scan_shift_tb;
     end
   end
 
+  // Capture with a closed clock gate
+  // The clk chains are loaded with zeros, but setup's product_a_du with
+  // ones. Setup is then idle and no footprint is offered, so its gate stays
+  // closed in the capture cycle and those registers must keep their ones.
+  // An open gate would load the product of the zero operands.
+  task automatic capture_test();
+    int longest = 0;
+    int checked = 0;
+    int kept = 0;
+
+    foreach (lengths[index]) begin
+      if (!on_pclk[index] && lengths[index] > longest) begin
+        longest = lengths[index];
+      end
+    end
+
+    @(negedge clk);
+    for (int edges = 0; edges < longest; edges++) begin
+      foreach (lengths[index]) begin
+        if (!on_pclk[index]) begin
+          scan_in[index] = gated_kept[index].exists(longest - 1 - edges);
+        end
+      end
+      @(negedge clk);
+    end
+
+    scan_en = 0;
+    @(negedge clk);
+    scan_en = 1;
+
+    for (int edges = 0; edges < longest; edges++) begin
+      foreach (lengths[index]) begin
+        if (!on_pclk[index] && edges < lengths[index]
+            && gated_kept[index].exists(lengths[index] - 1 - edges)) begin
+          checked++;
+          if (scan_out[index] === 1'b1) begin
+            kept++;
+          end else if (checked - kept <= 4) begin
+            $error("chain %0d position %0d: gated register captured %b, expected to keep 1", index,
+                   lengths[index] - 1 - edges, scan_out[index]);
+          end
+        end
+      end
+      @(negedge clk);
+    end
+
+    $display("capture: %0d gated registers checked, %0d kept their value", checked, kept);
+    if (checked == 0) begin
+      $display("capture: no gated register found in the chains");
+      errors++;
+    end
+    errors += checked - kept;
+  endtask
+
   initial begin
     wait (finished == CHAINS);
+    capture_test();
     if (errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
