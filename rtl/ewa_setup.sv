@@ -381,11 +381,14 @@ module ewa_setup
   end
 
   // Q and F of the group's rows, every cycle; the seed registers of a group
-  // take them only in the cycle after its turn.
+  // take them only in the cycle after its turn. F is kept without its four
+  // low bits, which are zero. Registers that hold the upper bits of a value
+  // count their bits from 0, so that each bit has the same name in the RTL
+  // and in the netlist.
   logic                 expand_active;
   logic [1:0]           expand_group;
   radius_t              expand_q [GROUP];
-  logic [29:4]          expand_f [GROUP];
+  logic [25:0]          expand_f [GROUP];
   logic [13:0]          expand_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -415,7 +418,9 @@ module ewa_setup
   //
   // F is a multiple of 16, so the samples of a row share the low four bits
   // of Q, and every D has them zero. Below bit 9 the three D of a row equal
-  // 3F. The seed registers keep each shared bit once.
+  // 3F. Q(s=2) also shares bit 4 with Q(s=0), since 2F and 512A' are zero
+  // below bit 5, and D(s=2) shares bit 9 with D(s=0), since 9A' and 3A' are
+  // both odd or both even. The seed registers keep each shared bit once.
   logic [2:0]  group_clk;
   radius_t     expand_f_full [GROUP];
   radius_t     three_f [GROUP];
@@ -453,28 +458,29 @@ module ewa_setup
       if (candidate * GROUP + index < ROWS) begin : gen_present
         localparam int LANE = 3 * (candidate * GROUP + index);
 
+        // bits 29:4, 29:5, 29:4, 29:9 and 29:10
         radius_t      row_q0;
-        logic [29:4]  row_q1;
-        logic [29:4]  row_q2;
-        logic [29:4]  row_d0;
-        logic [29:9]  row_d1;
-        logic [29:9]  row_d2;
+        logic [25:0]  row_q1;
+        logic [24:0]  row_q2;
+        logic [25:0]  row_d0;
+        logic [20:0]  row_d1;
+        logic [19:0]  row_d2;
 
         always_ff @(posedge group_clk[candidate]) begin
           row_q0 <= lane_q[index][0];
           row_q1 <= lane_q[index][1][29:4];
-          row_q2 <= lane_q[index][2][29:4];
+          row_q2 <= lane_q[index][2][29:5];
           row_d0 <= lane_d[index][0][29:4];
           row_d1 <= lane_d[index][1][29:9];
-          row_d2 <= lane_d[index][2][29:9];
+          row_d2 <= lane_d[index][2][29:10];
         end
 
         assign seed_q[LANE]     = row_q0;
         assign seed_q[LANE + 1] = {row_q1, row_q0[3:0]};
-        assign seed_q[LANE + 2] = {row_q2, row_q0[3:0]};
+        assign seed_q[LANE + 2] = {row_q2, row_q0[4:0]};
         assign seed_d[LANE]     = {row_d0, 4'b0000};
-        assign seed_d[LANE + 1] = {row_d1, row_d0[8:4], 4'b0000};
-        assign seed_d[LANE + 2] = {row_d2, row_d0[8:4], 4'b0000};
+        assign seed_d[LANE + 1] = {row_d1, row_d0[4:0], 4'b0000};
+        assign seed_d[LANE + 2] = {row_d2, row_d0[5:0], 4'b0000};
       end
     end
   end
