@@ -112,7 +112,7 @@ set flow(place_setup_margin) 0.0
 # Clock tree
 set flow(clock_max_skew) 0.15
 set flow(min_clock_routing_layer) met3
-set flow(setup_margin) 0.0
+set flow(setup_margin) 0.4
 set flow(hold_margin) 0.10
 
 # Global routing
