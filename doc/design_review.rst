@@ -166,3 +166,50 @@ Second round
        that is never below the exact one, and checked against a direct
        evaluation of Q in the model's tests.
      - ``scan``; model test of every weighted tap against the box
+
+Review of the signed-off close
+==============================
+
+The close of run S9 was read as a chip team receiving it would read it:
+constraints, floorplan and flow scripts, the run records, the layout
+picture and the worst paths. These findings changed the design or its
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Setup's seed registers were taken out of the register-by-register
+       RTL check as a whole unit, because 815 of 6,140 next states did not
+       pair. The cause was the bit numbering of registers declared from
+       bit 4 or 9 in an unpacked array or a generate block, and two bits
+       per row that only copied another.
+     - medium
+     - The registers are declared from bit 0, the 14 copy bits are
+       removed, and the unit's exclusion is gone.
+     - sign-off ``rtl`` and ``equiv`` (run S10)
+   * - C2
+     - The clock gates took ``test_mode`` as their test enable, so in
+       every capture cycle they were open: faults in their enable logic
+       could not be seen, and the registers behind them loaded on every
+       capture edge.
+     - medium
+     - The test enable is ``scan_en``. The gates are open for shift and
+       follow their enables in capture.
+     - scan simulation, capture cycle with setup's gate closed, and its
+       failing case with the gate on ``test_mode``
+   * - C3
+     - The clock tree record showed the banks 2.6 ns ahead of the flops,
+       an offset that nothing in the plan set, on a 16-level tree.
+     - low
+     - The 1.1 ns was the fast corner's latency. Read one corner at a
+       time, banks and flops arrive within the tree's skew. The plan now
+       derives the tree's skew bound and latency, and gates copied beside
+       their registers were tried and not kept.
+     - clock tree trials B17, arrivals of B18

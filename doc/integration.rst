@@ -81,8 +81,8 @@ the active picture, because the window moves only one line at a time.
 Scan
 ====
 
-Nine chains are stitched by placement: chains 0 to 7 on ``clk`` (729 or
-730 flops each) and chain 8 on ``pclk`` (177 flops). In test mode
+Nine chains are stitched by placement: chains 0 to 7 on ``clk`` (727 or
+728 flops each) and chain 8 on ``pclk`` (177 flops). In test mode
 (``test_mode`` = 1) the reset synchronizers pass the reset ports directly,
 and the resets must be held inactive during shift. ``scan_en`` selects
 shift and opens every clock gate. In a capture cycle the gates follow

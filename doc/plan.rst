@@ -499,3 +499,28 @@ The outline is sized from the synthesized netlist, with taps and an
 allowance for clock tree and repair buffers, for 44% utilization (cells,
 taps and macros over the core) at about 1.6:1, long side east-west. The
 derivation and the frozen figures are recorded in ``runs/``.
+
+Clock tree
+==========
+
+The ``clk`` tree has one root at the ``clk`` pin on the south edge, and
+its sinks are every register clock pin, both clock pins of each bank and
+the seven clock gates, whose branches are built below them. Banks are
+sinks like any flop, so a bank and the flops that capture its read data
+arrive together. The tree is built to a skew bound of 0.15 ns. The
+sign-off holds the registers of the port paths within 2% of the period
+(0.25 ns) of the mean arrival at every corner, and 0.15 ns at ss keeps
+them inside that band at ff too, where the tree's spread shrinks with its
+delay.
+
+The latency follows from the outline. The builder roots the tree at the
+middle of the core, and the farthest sinks, the east banks of the south
+row and the second bypass stage, lie about 3.3 mm of wire from the pin
+(north to the middle, east, and south again). That branch takes about
+2.9 ns at ss, and every nearer branch is padded to it within the bound,
+which gives the deepest branch 15 cells. The routed tree of run B18 has
+3.0 to 3.45 ns of latency at ss and 1.10 to 1.26 ns at ff, with the banks
+inside that range (``runs/``). Copying the clock gates beside their
+registers shortens the tree by two levels and 0.2 ns, but it balances the
+gated branches less closely and costs 0.17 ns of setup, so it is not
+used.

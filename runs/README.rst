@@ -33,6 +33,8 @@ S7   DRC and LVS on B15                                                        s
 B16  final scripts, RTL of f8492a9                                             final          0.361   0      0.100  0         0    43,792 / 44.4  ``routing.rst``
 S8   whole sign-off, clean checkout of f8d25e8                                 sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
 S9   whole sign-off, clean checkout of bd93e02: PASS                           sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
+B17  clock tree trials: gates copied by tile, clusters, skew bounds            clock tree     0.663   0      0.101  --        --   --             ``clock_tree.rst``
+B18  scan_en gates, setup registers from bit 0, repair margin 0.4 ns           final          0.639   0      0.105  0         0    42,826 / 44.3  ``clock_tree.rst``
 ===  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed
