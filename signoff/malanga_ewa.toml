@@ -87,8 +87,3 @@ reason = "no register has a field in these bits, so writes ignore them"
 what = "unread_input"
 names = ["fp_u[0]", "fp_u[1]", "fp_v[0]", "fp_v[1]"]
 reason = "the center keeps six fraction bits at the port for the address generator, and the radius uses it to 1/16 of a sample"
-
-# registers that synthesis joins
-[[retimed]]
-registers = ["u_setup.*"]
-reason = "synthesis joins setup's seed registers that hold equal or constant bits from reset on, so they have no partner by name; the equivalence check proves the placed netlist equal to the RTL with registers free"
