@@ -66,8 +66,6 @@ routed database of this close.
 
 Known weaknesses:
 
-- Some registers take a clock gate as their only load enable, so the block
-  filters correctly only with `test_mode` low (stated in the specification).
 - The general mutant draw passes with no margin (26 of 30). Of the four
   survivors, two in the pre-check (lines 495 and 501) change only how the
   outermost columns are taken. An enumeration of every reachable column
@@ -78,13 +76,8 @@ Known weaknesses:
   free.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
   only the sign-off command finds ([runs/antenna.rst](runs/antenna.rst)).
-- The SRAM clock pins and their capture flops are balanced with each
-  other at about 1.1 ns of latency, 2.6 ns ahead of the other flops. That
-  meets timing, but it takes margin from the address paths into the SRAMs.
 - The IR drop is computed with the block's met5 straps as ideal supplies,
   because the chip's grid continues over them; the chip's own drop adds.
-- Setup's seed registers that synthesis joins are judged by the equivalence
-  proof and the sign-off command's random runs, not register by register.
 
 ## Building and testing
 
