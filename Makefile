@@ -86,12 +86,16 @@ define layout_stage
 endef
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
-        global_route route fill final gds views handoff pin-order picture route-picture layout-picture \
-        check-floorplan check-final-floorplan test-floorplan-check signoff signoff-early clean
+        global_route route fill final gds views handoff frozen-handoff pin-order reports picture route-picture \
+        layout-picture check-floorplan check-final-floorplan test-floorplan-check signoff signoff-frozen \
+        signoff-eco signoff-early clean
 
 all: handoff
 
-handoff: gds views pin-order
+# Views and reports of the frozen close and of the ECO after the kit update
+handoff: frozen-handoff eco-handoff
+
+frozen-handoff: gds views pin-order reports
 
 # Pin order of the final layout, for the neighbors
 pin-order: final
@@ -199,6 +203,28 @@ final: $(STAMPS)/12_final.$(FINAL_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 views: $(STAMPS)/views.$(VIEWS_KEY)
 
+# Hand-off reports of a final layout: setup and hold in both modes at the
+# slow and fast corners, each mode's constraints, and the static drop on
+# both supplies, each in a session of its own.
+# $(call handoff_reports,FINAL_DIR,LIBERTY_DIR,LOGS)
+define handoff_reports
+	@mkdir -p $(1)/reports $(3)
+	@rm -f $(1)/reports/summary.rpt
+	@for run in timing:func:slow timing:func:fast timing:shift:slow timing:shift:fast drop:func:typical; do \
+	  kind=$${run%%:*}; corner=$${run##*:}; mode=$${run#*:}; mode=$${mode%:*}; \
+	  if [ $$mode = shift ]; then sdc="$(SDC_SHIFT)"; else sdc="$(SDC_FUNC)"; fi; \
+	  echo "reports: $$kind $$mode $$corner"; \
+	  FLOW_THREADS=$(THREADS) REPORT_FINAL_DIR=$(1) REPORT_TOP=$(DESIGN) REPORT_LIB_DIR=$(2) \
+	  REPORT_SRAM_LIB=$(SRAM_LIB) REPORT_SDC="$$sdc" REPORT_KIND=$$kind REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    $(RUN_LAYOUT) scripts/handoff_reports.tcl > $(3)/reports_$${kind}_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(3)/reports_$${kind}_$${mode}_$${corner}.log; exit 1; }; \
+	done
+	@cat $(1)/reports/summary.rpt
+endef
+
+reports: final
+	$(call handoff_reports,$(FINAL_DIR),$(KIT)/sky130_fd_sc_hd/lib,$(LOGS))
+
 # Pictures of the floorplan and of the placed layout
 picture: place
 	@mkdir -p $(LOGS)
@@ -237,17 +263,31 @@ test-floorplan-check: place
 	  tail -20 $(LOGS)/flipped_macro.log; exit 1; }
 	@echo "floorplan check failed on the flipped macro, as it must"
 
-# The whole sign-off of the final layout, then the project's own checks of
-# what the command does not measure: floorplan and utilization of the final
-# layout, supplies, equivalence of the placed netlist, four-state reset and
-# scan shift simulations
+# The whole sign-off of the frozen close and then of the ECO, each followed
+# by the project's own checks of what the command does not measure:
+# floorplan and utilization of the final layout, supplies, equivalence,
+# four-state reset and scan shift simulations. A failure of one part does
+# not stop the other.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_FLAGS ?=
 
-signoff: handoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen: frozen-handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-final-floorplan check-supply check-equivalence check-reset check-scan-shift || status=1; \
+	exit $$status
+
+signoff-eco: eco-handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-banned check-eco || status=1; \
 	exit $$status
 
 check-final-floorplan: final
@@ -264,3 +304,6 @@ clean:
 .PHONY: tables
 tables:
 	python3 model/gen_tables.py
+
+# ECO on the routed database, after the kit update
+include eco/eco.mk

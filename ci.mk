@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS := model function place floorplan equivalence signoff-early reset scan-shift
+CI_STEPS := model function place floorplan equivalence kit signoff-early reset scan-shift
 
 include tools/equivalence.mk
 
@@ -11,7 +11,7 @@ PLACED_NETLIST = $(BUILD_DIR)/7_detail_place.v
 FUNCTIONAL_NETLIST = $(BUILD_DIR)/7_detail_place_functional.v
 SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equivalence ci-signoff-early ci-reset ci-scan-shift \
+.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equivalence ci-kit ci-signoff-early ci-reset ci-scan-shift \
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check \
         check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
@@ -78,6 +78,11 @@ ci-signoff-early: place
 
 # Control outputs after reset, on the synthesized netlist
 ci-reset: check-reset test-reset-check
+
+# The kit update and its check, and the banned-cell count, which must
+# fail on the placed netlist of the original kit
+ci-kit: check-eco-kit test-kit-check placed-netlist
+	@$(MAKE) --no-print-directory test-banned-check FROZEN_NETLIST=$(PLACED_NETLIST)
 
 # Shift through every scan chain of the placed netlist, then one capture
 ci-scan-shift: check-scan-shift test-scan-shift-check test-scan-capture-check
