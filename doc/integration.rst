@@ -12,7 +12,13 @@ specification ("Malanga-EWA specification and plan").
 Views
 =====
 
-``make gds views`` writes the hand-off views to ``build/malanga_ewa/final``:
+Two view sets are handed over. The frozen close is the layout signed off
+on the original kit. The ECO is the same layout after the foundry's kit
+update: its banned cells are replaced and it is signed off against the
+updated Liberty and the raised wire capacitance. The chip should take the
+ECO set. ``make handoff`` writes both, the frozen close to
+``build/malanga_ewa/final`` and the ECO to ``build/malanga_ewa_eco/final``,
+with the same file names:
 
 =================================  ============================================
 file                               content
@@ -24,9 +30,25 @@ file                               content
 ``malanga_ewa.v``                  final netlist
 ``malanga_ewa_<corner>.spef``      parasitics at the slow, typical and fast
                                    corners
-``malanga_ewa.sdc``                constraints of the functional mode
+``malanga_ewa_func.sdc``,          constraints of each mode, with the port
+``malanga_ewa_shift.sdc``          budgets resolved against the clock tree
+``malanga_ewa.sdc``                the functional constraints of the views
 ``malanga_ewa.pins``               pin order by edge, for the neighbors
+``reports/``                       setup and hold in both modes at ss and ff,
+                                   power and static drop at tt
 =================================  ============================================
+
+The ECO set differs from the frozen one only where the update reaches.
+Its Liberty and SPEF come from the updated kit (the banned cells are gone
+and li1 to met3 carry 10% more capacitance), 21 xor3 and xnor3 cells are
+each split into two 2-input cells and one delay cell is swapped for an
+allowed one, and 112 nets are routed again. Ports, pin shapes, pin order,
+outline and the clock tree are those of the frozen close. The pin order
+file is the same, and the LEF differs only in the antenna areas of one
+input pin, whose net was routed again, so a floorplan made for one serves
+the other. The drop in ``reports/`` is the flow's own estimate with the
+timer's default activity (about twice the sign-off workload's power) and
+each SRAM at 5 mW. The signed-off figure is the sign-off command's.
 
 The constraints of both modes are in ``constraints/``: the functional mode
 is ``clocks_func``, ``case_func``, ``environment``, ``ports_func`` and

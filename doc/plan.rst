@@ -524,3 +524,50 @@ inside that range (``runs/``). Copying the clock gates beside their
 registers shortens the tree by two levels and 0.2 ns, but it balances the
 gated branches less closely and costs 0.17 ns of setup, so it is not
 used.
+
+Kit update by ECO
+=================
+
+After the close, the foundry's update changes the kit in two ways. It
+bans ``sky130_fd_sc_hd__mux4_1``, every drive of the xor3 and xnor3 cells
+and ``sky130_fd_sc_hd__dlygate4sd1_1``, and it raises the unit wire
+capacitance of li1, met1, met2 and met3 by 10%. ``eco/kit_update.py``
+writes the updated kit under ``build/eco_kit/`` from the installed one at
+build time: the three corners' Liberty without the banned cells, the
+min, nom and max extraction rules with every li1 to met3 capacitance
+times 1.10, and the flow's own wire RC raised alike. It checks its output
+against the kit before any stage reads it.
+
+The frozen close's RTL and scripts are not changed by the update, so
+``make`` rebuilds its routed database, and the ECO runs as stages on a
+copy of it (``eco/``). Every banned instance is replaced where it stands:
+
+================================  ==========================================
+banned cell                       replacement
+================================  ==========================================
+xor3 (any drive)                  xor2_1 on the two earliest inputs, then an
+                                  xor2 of the old drive on the latest input
+xnor3 (any drive)                 xor2_1 on the two earliest inputs, then an
+                                  xnor2 of the old drive on the latest input
+mux4_1                            mux4_2, else mux4_4, in place
+dlygate4sd1_1                     dlygate4sd2_1, else clkdlybuf4s18_1, else
+                                  dlygate4sd3_1, the first with setup and
+                                  hold met at its output
+================================  ==========================================
+
+A split keeps the latest input on the second cell, so the path that was
+critical through the 3-input cell passes one 2-input cell. Every cell
+that does not change is locked while the new ones are legalized, and only
+the nets whose pins changed are routed again. The layout is then timed
+with the updated Liberty on parasitics extracted with the raised rules,
+and repaired only where a path misses.
+
+The raised capacitance slows every signal wire below met4. On the close
+of run B18 the worst setup path at ss (setup's group slot into
+``expand_q``) falls from +0.639 to +0.495 ns, and the worst hold path at
+ff (the pre-check's ``u_1`` into a tap lane's radius) rises from +0.105 to
++0.111 ns, because the data wire slows more than the clock's. No path
+misses, so the ECO adds no repair cells. The ECO's own sign-off holds it
+to the same limits with the updated Liberty and extraction rules, keeps
+the ports, pins, pin order, outline and clock tree of the frozen layout,
+and bounds the cells and nets that it changes.

@@ -35,6 +35,8 @@ S8   whole sign-off, clean checkout of f8d25e8                                 s
 S9   whole sign-off, clean checkout of bd93e02: PASS                           sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
 B17  clock tree trials: gates copied by tile, clusters, skew bounds            clock tree     0.663   0      0.101  --        --   --             ``clock_tree.rst``
 B18  scan_en gates, setup registers from bit 0, repair margin 0.4 ns           final          0.639   0      0.105  0         0    42,826 / 44.3  ``clock_tree.rst``
+E0   ECO on the close of S9: 14 banned replaced; repair only on misses         ECO final      0.177   0      0.109  --        0    43,806 / 44.4  ``eco.rst``
+E1   ECO on the close of B18: 22 banned replaced, 42 added, 21 removed         ECO final      0.495   0      0.111  --        0    43,884 / 44.4  ``eco.rst``
 ===  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed
