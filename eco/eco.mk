@@ -89,7 +89,17 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): $(ECO_STAMPS)/e5_final.$(ECO_FINAL_KEY)
 	done
 	@touch $@
 
-eco: $(ECO_STAMPS)/e5_final.$(ECO_FINAL_KEY)
+# The frozen synthesized netlist in the updated kit's cells, for the ECO's
+# equivalence check: the updated Liberty has no banned cell, so each one is
+# written as the allowed cells of the same function
+ECO_SYNTH := $(ECO_DIR)/1_synth_mapped.v
+
+$(ECO_SYNTH): $(STAMPS)/1_synth.$(SYNTH_KEY) eco/map_banned.py
+	@mkdir -p $(ECO_DIR)
+	python3 eco/map_banned.py $(NETLIST) $@
+	python3 eco/count_banned.py $@
+
+eco: $(ECO_STAMPS)/e5_final.$(ECO_FINAL_KEY) $(ECO_SYNTH)
 eco-gds: $(ECO_STAMPS)/gds.$(ECO_GDS_KEY)
 eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
 eco-handoff: eco-gds eco-views eco-pin-order eco-reports

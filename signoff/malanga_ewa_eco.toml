@@ -3,7 +3,9 @@ include = ["signoff/malanga_ewa.limits.toml", "signoff/malanga_ewa_design.toml"]
 name = "malanga_ewa_eco"
 
 [files]
-synth = "build/malanga_ewa/1_synth.v"
+# the frozen synthesized netlist, with its banned cells written as the
+# allowed cells of the same function so that the updated Liberty reads it
+synth = "build/malanga_ewa_eco/1_synth_mapped.v"
 def = "build/malanga_ewa_eco/final/malanga_ewa.def"
 gds = "build/malanga_ewa_eco/final/malanga_ewa.gds"
 
