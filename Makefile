@@ -88,7 +88,7 @@ endef
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
         global_route route fill final gds views handoff frozen-handoff pin-order reports picture route-picture \
         layout-picture check-floorplan check-final-floorplan test-floorplan-check signoff signoff-frozen \
-        signoff-eco signoff-early clean
+        signoff-eco signoff-early check-pin-order test-pin-order-check clean
 
 all: handoff
 
@@ -281,7 +281,7 @@ signoff:
 signoff-frozen: frozen-handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-final-floorplan check-supply check-equivalence check-reset check-scan-shift || status=1; \
+	$(MAKE) --no-print-directory check-final-floorplan check-pin-order test-pin-order-check check-supply check-equivalence check-reset check-scan-shift || status=1; \
 	exit $$status
 
 signoff-eco: eco-handoff
@@ -289,6 +289,26 @@ signoff-eco: eco-handoff
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-banned check-eco || status=1; \
 	exit $$status
+
+# The committed pin order against the one that a final layout gives
+PIN_ORDER_COMMITTED := doc/$(DESIGN).pins
+PIN_ORDER_BUILT ?= $(FINAL_DIR)/$(DESIGN).pins
+
+check-pin-order: pin-order
+	@diff $(PIN_ORDER_COMMITTED) $(PIN_ORDER_BUILT) > $(LOGS)/pin_order_diff.log \
+	  || { head -20 $(LOGS)/pin_order_diff.log; echo "pin order of $(PIN_ORDER_BUILT) differs from $(PIN_ORDER_COMMITTED)"; exit 1; }
+	@echo "pin order: $(PIN_ORDER_BUILT) equals $(PIN_ORDER_COMMITTED)"
+
+# A pin order with two pins swapped must fail the check
+test-pin-order-check: pin-order
+	@awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' \
+	  $(FINAL_DIR)/$(DESIGN).pins > $(BUILD_DIR)/swapped.pins
+	@if $(MAKE) --no-print-directory check-pin-order PIN_ORDER_BUILT=$(BUILD_DIR)/swapped.pins > $(LOGS)/swapped_pins.log 2>&1; then \
+	  echo "pin order check passed two swapped pins"; exit 1; \
+	fi
+	@grep -q "differs from" $(LOGS)/swapped_pins.log || { echo "pin order check failed for another reason"; \
+	  tail -5 $(LOGS)/swapped_pins.log; exit 1; }
+	@echo "pin order check failed on two swapped pins, as it must"
 
 check-final-floorplan: final
 	$(call FLOORPLAN_CHECK,$(FINAL_DIR)/$(DESIGN).def)

@@ -33,7 +33,8 @@ file                               content
 ``malanga_ewa_func.sdc``,          constraints of each mode, with the port
 ``malanga_ewa_shift.sdc``          budgets resolved against the clock tree
 ``malanga_ewa.sdc``                the functional constraints of the views
-``malanga_ewa.pins``               pin order by edge, for the neighbors
+``malanga_ewa.pins``               pin order by edge, for the neighbors (also
+                                   committed as ``doc/malanga_ewa.pins``)
 ``reports/``                       setup and hold in both modes at ss and ff,
                                    power and static drop at tt
 =================================  ============================================

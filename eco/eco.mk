@@ -114,11 +114,12 @@ eco-reports: eco
 	$(call handoff_reports,$(ECO_FINAL_DIR),$(ECO_KIT_DIR),$(ECO_LOGS))
 
 # The project's own checks on the ECO layout: floorplan and utilization,
-# supplies, scan shift with one capture, and the four-state reset
+# pin order, supplies, scan shift with one capture, and the four-state reset
 .PHONY: check-eco
 
-check-eco: eco
+check-eco: eco eco-pin-order
 	$(call FLOORPLAN_CHECK,$(ECO_FINAL_DIR)/$(DESIGN).def)
+	@$(MAKE) --no-print-directory check-pin-order PIN_ORDER_BUILT=$(ECO_FINAL_DIR)/$(DESIGN).pins
 	@$(call SUPPLY_CHECK,$(ECO_FINAL_DIR)/$(DESIGN).odb) > $(ECO_LOGS)/supply.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/supply.log; exit 1; }
 	@tail -1 $(ECO_LOGS)/supply.log
