@@ -10,34 +10,37 @@ in router markers. Area is placed standard cells and utilization (cells,
 taps and macros over the core). The records beside this file give the
 cause and the fix.
 
-===  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
-run  change                                                                    stage reached  WNS     TNS    hold   overflow  DRC  cells / util   record
-===  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
-T1   first synthesis, ROWS 8                                                   synthesis      -0.9    --     --     --        --   45,429 synth   ``trial_synthesis.rst``
-T2   pre-check and setup reworked; ROWS 6, 7 and 8 synthesized; ROWS set to 7  synthesis      --      --     --     --        --   38,499 synth   ``trial_synthesis.rst``
-B0   first placement, no repair (ROWS 8)                                       placement      -1.751  -95.0  0.268  --        --   49,764 / 44.1  ``placement.rst``
-B2   setup repair at placement                                                 placement      -4.762  -4.8   0.042  --        --   51,680 / 44.1  ``placement.rst``
-B3   test_mode held at 0 in the flow                                           placement      0.402   0      0.042  --        --   51,642 / 44.1  ``placement.rst``
-B4   clock tree, repair after it                                               clock tree     -1.273  -205   0.100  --        --   52,628 / 44.3  ``placement.rst``
-B5   scan_en bounded by the shift period                                       placement      0.537   0      0.041  --        --   52,286 / 44.1  ``placement.rst``
-B6   tree buffer trials, tool's own kept                                       clock tree     0.328   0      --     --        --   --             ``clock_tree.rst``
-B8   global route, layer adjustments                                           global route   0.578   0      0.133  0         --   55,948 / 44.7  ``routing.rst``
-B9   detailed route, fill, extraction                                          final          0.373   0      0.109  0         0    56,013 / 44.7  ``routing.rst``
-B11  placement density 0.45 trial                                              global route   0.321   0      0.108  0         --   47,729 / 44.4  ``routing.rst``
-S4   shift false path for the reset bypass                                     sign-off       0.465   0      0.102  --        --   --             ``shift_mode.rst``
-B13  ROWS 7, eight banks                                                       final          0.385   0      0.097  0         0    43,389 / 44.5  ``routing.rst``
-S5   sign-off checks on B13                                                    sign-off       0.465   0      0.102  --        0    43,389 / 44.5  ``antenna.rst``
-B15  SRAM inputs routed first                                                  final          0.395   0      0.099  0         0    43,383 / 44.5  ``antenna.rst``
-S6   twelve sign-off checks on B15                                             sign-off       0.703   0      0.099  --        0    43,383 / 44.5  ``antenna.rst``
-S7   DRC and LVS on B15                                                        sign-off       --      --     --     --        0    43,383 / 44.5  ``antenna.rst``
-B16  final scripts, RTL of f8492a9                                             final          0.361   0      0.100  0         0    43,792 / 44.4  ``routing.rst``
-S8   whole sign-off, clean checkout of f8d25e8                                 sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
-S9   whole sign-off, clean checkout of bd93e02: PASS                           sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
-B17  clock tree trials: gates copied by tile, clusters, skew bounds            clock tree     0.663   0      0.101  --        --   --             ``clock_tree.rst``
-B18  scan_en gates, setup registers from bit 0, repair margin 0.4 ns           final          0.639   0      0.105  0         0    42,826 / 44.3  ``clock_tree.rst``
-E0   ECO on the close of S9: 14 banned replaced; repair only on misses         ECO final      0.177   0      0.109  --        0    43,806 / 44.4  ``eco.rst``
-E1   ECO on the close of B18: 22 banned replaced, 42 added, 21 removed         ECO final      0.495   0      0.111  --        0    43,884 / 44.4  ``eco.rst``
-===  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
+====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
+run   change                                                                    stage reached  WNS     TNS    hold   overflow  DRC  cells / util   record
+====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
+T1    first synthesis, ROWS 8                                                   synthesis      -0.9    --     --     --        --   45,429 synth   ``trial_synthesis.rst``
+T2    pre-check and setup reworked; ROWS 6, 7 and 8 synthesized; ROWS set to 7  synthesis      --      --     --     --        --   38,499 synth   ``trial_synthesis.rst``
+B0    first placement, no repair (ROWS 8)                                       placement      -1.751  -95.0  0.268  --        --   49,764 / 44.1  ``placement.rst``
+B2    setup repair at placement                                                 placement      -4.762  -4.8   0.042  --        --   51,680 / 44.1  ``placement.rst``
+B3    test_mode held at 0 in the flow                                           placement      0.402   0      0.042  --        --   51,642 / 44.1  ``placement.rst``
+B4    clock tree, repair after it                                               clock tree     -1.273  -205   0.100  --        --   52,628 / 44.3  ``placement.rst``
+B5    scan_en bounded by the shift period                                       placement      0.537   0      0.041  --        --   52,286 / 44.1  ``placement.rst``
+B6    tree buffer trials, tool's own kept                                       clock tree     0.328   0      --     --        --   --             ``clock_tree.rst``
+B8    global route, layer adjustments                                           global route   0.578   0      0.133  0         --   55,948 / 44.7  ``routing.rst``
+B9    detailed route, fill, extraction                                          final          0.373   0      0.109  0         0    56,013 / 44.7  ``routing.rst``
+B11   placement density 0.45 trial                                              global route   0.321   0      0.108  0         --   47,729 / 44.4  ``routing.rst``
+S4    shift false path for the reset bypass                                     sign-off       0.465   0      0.102  --        --   --             ``shift_mode.rst``
+B13   ROWS 7, eight banks                                                       final          0.385   0      0.097  0         0    43,389 / 44.5  ``routing.rst``
+S5    sign-off checks on B13                                                    sign-off       0.465   0      0.102  --        0    43,389 / 44.5  ``antenna.rst``
+B15   SRAM inputs routed first                                                  final          0.395   0      0.099  0         0    43,383 / 44.5  ``antenna.rst``
+S6    twelve sign-off checks on B15                                             sign-off       0.703   0      0.099  --        0    43,383 / 44.5  ``antenna.rst``
+S7    DRC and LVS on B15                                                        sign-off       --      --     --     --        0    43,383 / 44.5  ``antenna.rst``
+B16   final scripts, RTL of f8492a9                                             final          0.361   0      0.100  0         0    43,792 / 44.4  ``routing.rst``
+S8    whole sign-off, clean checkout of f8d25e8                                 sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
+S9    whole sign-off, clean checkout of bd93e02: PASS                           sign-off       0.616   0      0.112  --        0    --             ``signoff.rst``
+B17   clock tree trials: gates copied by tile, clusters, skew bounds            clock tree     0.663   0      0.101  --        --   --             ``clock_tree.rst``
+B18   scan_en gates, setup registers from bit 0, repair margin 0.4 ns           final          0.639   0      0.105  0         0    42,826 / 44.3  ``clock_tree.rst``
+E0    ECO on the close of S9: 14 banned replaced; repair only on misses         ECO final      0.177   0      0.109  --        0    43,806 / 44.4  ``eco.rst``
+E1    ECO on the close of B18: 22 banned replaced, 42 added, 21 removed         ECO final      0.495   0      0.111  --        0    43,884 / 44.4  ``eco.rst``
+S10   whole sign-off, clean checkout of 9859cb3: stopped in DRC (memory)        sign-off       --      --     --     --        --   --             ``signoff.rst``
+S10b  whole sign-off alone, clean checkout of 978072b: PASS, recorded           sign-off       0.861   0      0.095  --        0    43,863 / 44.4  ``signoff.rst``
+S11   ECO sign-off, updated kit, clean checkout of 3555b34: PASS                sign-off       0.731   0      0.099  --        0    43,884 / 44.4  ``signoff.rst``
+====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed
 trial netlist's target, setup no worse than -0.62 ns at ss after placement,

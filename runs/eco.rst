@@ -106,3 +106,17 @@ figure              bound                            max    E1
 ``cells_moved``     ten, for repair's legalization   10     0
 ``nets_rerouted``   1.2 (5 n3 + 2 nd)                128    112
 ==================  ===============================  =====  ==========
+
+S11: the ECO's sign-off
+-----------------------
+
+The ECO of E1, rebuilt from a clean checkout of 3555b34, passed the
+sign-off command against the updated kit (S11 in the sign-off record):
+setup +0.731 ns at ss, hold +0.099 ns at ff, static drop 0.091%, DRC and
+LVS clean, the frozen layout's ports, pins, pin order, outline and clock
+tree unchanged, and every goal on the size of the change met. Its
+equivalence check compares the ECO layout with the frozen synthesized
+netlist, whose one xnor3_1 is written as an xor2 and an xnor2
+(``eco/map_banned.py``), because the updated Liberty cannot read a banned
+cell. With the frozen netlist as it stands, that check stopped at once
+with "these cells are in no Liberty file".
