@@ -40,6 +40,7 @@ E1    ECO on the close of B18: 22 banned replaced, 42 added, 21 removed         
 S10   whole sign-off, clean checkout of 9859cb3: stopped in DRC (memory)        sign-off       --      --     --     --        --   --             ``signoff.rst``
 S10b  whole sign-off alone, clean checkout of 978072b: PASS, recorded           sign-off       0.861   0      0.095  --        0    43,863 / 44.4  ``signoff.rst``
 S11   ECO sign-off, updated kit, clean checkout of 3555b34: PASS                sign-off       0.731   0      0.099  --        0    43,884 / 44.4  ``signoff.rst``
+R1    release 1.0, --release on both, a3c68b7: PASS (figures of the ECO)        sign-off       0.731   0      0.099  --        0    43,884 / 44.4  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

@@ -190,3 +190,27 @@ S9 and S11 is therefore 8 x 4.50 mW from Liberty plus 8 x 5 mW, and the
 static drop is computed at that total, 135.5 mW in S11. Counting each
 SRAM at 5 mW alone would lower the total by 36 mW, so the drop stands on
 the high side of the specification's count.
+
+R1: release 1.0
+---------------
+
+R1 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+a3c68b7, which holds both records: the frozen close rebuilt and signed
+off, its own checks, then the updated kit, the ECO and its sign-off, and
+the ECO's own checks. Both configurations pass the release bars, and
+every recorded figure lies within its record:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS malanga_ewa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  goals        10 of 10 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS malanga_ewa_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures equal those of S10b and S11 to the last digit (setup +0.861
+and +0.731 ns, hold +0.095 and +0.099 ns). The project's own checks passed
+on both layouts: floorplan and utilization, pin order, supplies,
+equivalence of the placed netlist, the four-state reset and scan shift
+with the capture cycle, and no banned instance in the ECO netlist. The run
+took 90 minutes, most of it in the two DRC runs (39 and 40 minutes).

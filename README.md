@@ -18,17 +18,19 @@ added, 21 removed and 112 nets routed again.
 
 ## Release 1.0
 
-Release 1.0 holds two layouts of the block:
+Release 1.0 is commit a3c68b7. It holds two layouts of the block:
 
 - the frozen close, signed off on the original kit (S10b), and
 - the ECO, the same layout after the foundry's late kit update (mux4_1,
   xor3, xnor3 and dlygate4sd1_1 banned, wire capacitance on li1 to met3
   raised by 10%), signed off against the updated kit (S11).
 
-Both sign-off configurations are recorded with `--record` (S10b, S11) in
-`runs/signoff.csv`. The release run, `signoff run --release` on both from
-a clean checkout of this commit, follows. The chip should take the ECO's
-views ([integration notes](doc/integration.rst)).
+Both sign-off configurations were recorded with `--record` (S10b, S11) in
+`runs/signoff.csv`. Then `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of a3c68b7 (run R1) rebuilt both layouts and passed
+`signoff run --release` on both, with every figure within its record, and
+the project's own checks passed on both layouts. The chip should take the
+ECO's views ([integration notes](doc/integration.rst)).
 
 Power and IR drop count each SRAM at what its typical Liberty gives at the
 workload's activity (4.50 mW) plus the specification's 5 mW, which the
@@ -44,7 +46,7 @@ so SRAM paths and power are estimates. The ECO is timed with the updated
 Liberty and the raised extraction rules. Each figure names its run; the
 runs are in [runs/](runs/README.rst).
 
-| target | specification | frozen close | ECO, updated kit |
+| target | specification | frozen close (S10b, commit 978072b) | ECO on the updated kit (S11, commit 3555b34) |
 |---|---|---|---|
 | core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.861 ns (S10b) | setup slack +0.731 ns (S11) |
 | hold | at ff as well, 50 ps uncertainty | hold slack +0.095 ns (S10b) | hold slack +0.099 ns (S11) |
