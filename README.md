@@ -73,7 +73,8 @@ Closed: the specification, reference model, full RTL at `ROWS` = 7, the
 self-checking testbench, the review table, the flow from synthesis to GDS,
 the ECO of the kit update as scripted stages on the frozen routed
 database, the hand-off views and reports of both layouts, and CI. There is
-no `signoff/pending`, since nothing is open.
+no `signoff/pending`, since nothing is open. The ECO needed no change to
+the RTL or the testbench, so `eco/` holds no patch.
 
 RTL freeze is at commit fbcc9a5 (setup's registers from bit 0, after the
 RTL check's report), which follows 82a28a5 (clock gates on `scan_en`).
@@ -96,13 +97,20 @@ Known weaknesses:
   lane weights are zero, and line 253 lets `fp_ready` rise a cycle earlier
   at a field start, a cycle that the specification leaves free. The two
   control survivors, pre-check lines 526 and 529 in the Cr word box, have
-  not been analysed and stand as open weaknesses of the testbench.
+  not been analyzed and stand as open weaknesses of the testbench.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
   only the sign-off command finds ([runs/antenna.rst](runs/antenna.rst)).
 - The IR drop is computed with the block's met5 straps as ideal supplies,
   because the chip's grid continues over them; the chip's own drop adds.
   The drop in the hand-off reports is the flow's own estimate at the
-  timer's default activity (0.65 to 0.88%), not the signed-off figure.
+  timer's default activity (0.65 to 0.88%), not the signed-off figure. It
+  is seven to ten times the sign-off command's, and the doubled power
+  explains only part of that; the rest has not been traced.
+- The ECO's equivalence check compares the ECO layout with the frozen
+  synthesized netlist as written in the updated kit's cells
+  (`eco/map_banned.py` turns its one xnor3_1 into an xor2 and an xnor2),
+  because the updated Liberty cannot read a banned cell. The RTL check
+  compares the ECO layout with the RTL itself.
 - The ECO's rule for mux4_1 and its antenna repair loop have not run on
   this design, which has no mux4_1 and whose ECO left no antenna
   violation.
