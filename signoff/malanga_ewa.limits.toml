@@ -122,3 +122,8 @@ max = 2
 figure = "die_area_um2"
 min = 6690000
 max = 6700000
+
+# power at the workload, whole run: release 1.1, 19% below release 1.0 (135.5 mW)
+[[goal]]
+figure = "power_mw"
+max = 110.0
