@@ -1,6 +1,7 @@
 // One line bank: a 512x32 SRAM with its read capture register
 module ewa_line_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -12,16 +13,36 @@ module ewa_line_bank (
   logic [31:0] sram_dout0;
   logic [31:0] sram_dout1;
   logic        read_pending;
+  logic        write_clk;
+  logic        read_clk;
+
+  // Each port's clock pins draw the same energy on every edge, selected or
+  // not, so a port is clocked only in the cycles in which it is selected.
+  // The enables are the registered selects, and each gate opens exactly
+  // the edge at which the macro samples its select.
+  ewa_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  ewa_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
-    .clk0   (clk),
+    .clk0   (write_clk),
     .csb0   (~write_enable),
     .web0   (1'b0),
     .wmask0 (4'hF),
     .addr0  (write_address),
     .din0   (write_data),
     .dout0  (sram_dout0),
-    .clk1   (clk),
+    .clk1   (read_clk),
     .csb1   (~read_enable),
     .addr1  (read_address),
     .dout1  (sram_dout1)

@@ -393,6 +393,7 @@ module malanga_ewa #(
   for (genvar b = 0; b <= ROWS; b++) begin : gen_bank
     ewa_line_bank u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable[b]),
       .write_address (write_address),
       .write_data    (write_data),
