@@ -35,7 +35,11 @@ KIT_FILES := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 
 include tools/tools.mk
 include tests/bench.mk
+include tests/port_trace.mk
 include ci.mk
+
+# Every layout reads the foundry's kit update
+export FLOW_KIT_DIR = $(abspath $(KIT_UPDATE_DIR))
 
 # Stage keys
 # A stage is redone when the content of its inputs changes. Each key hashes
@@ -43,12 +47,15 @@ include ci.mk
 # stamp that the stage leaves.
 content_key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
-KIT_KEY := $(call content_key,kit,flow/sram_views.tcl $(KIT_FILES))
+include kit/kit.mk
+
+KIT_KEY := $(call content_key,kit $(KIT_UPDATE_KEY),flow/sram_views.tcl $(KIT_FILES))
 SYNTH_KEY := $(call content_key,$(KIT_KEY) $(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC_FLOW) $(TOOL_FILES) flow/settings.tcl)
 FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/floorplan.tcl flow/common.tcl flow/settings.tcl)
 POWER_GRID_KEY := $(call content_key,$(FLOORPLAN_KEY),flow/power_grid.tcl)
 SCAN_SWAP_KEY := $(call content_key,$(POWER_GRID_KEY),flow/scan_swap.tcl)
-GLOBAL_PLACE_KEY := $(call content_key,$(SCAN_SWAP_KEY),flow/global_place.tcl)
+WORKLOAD_VCD_KEY := $(call content_key,$(SYNTH_KEY),tests/workload_ports.sv $(BENCH_TB) $(wildcard tests/cases/workload/*))
+GLOBAL_PLACE_KEY := $(call content_key,$(SCAN_SWAP_KEY) $(WORKLOAD_VCD_KEY),flow/global_place.tcl)
 SCAN_STITCH_KEY := $(call content_key,$(GLOBAL_PLACE_KEY),flow/scan_stitch.tcl)
 DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
 CLOCK_TREE_KEY := $(call content_key,$(DETAIL_PLACE_KEY),flow/clock_tree.tcl)
@@ -58,8 +65,6 @@ FILL_KEY := $(call content_key,$(DETAIL_ROUTE_KEY),flow/fill.tcl)
 FINAL_KEY := $(call content_key,$(FILL_KEY),flow/final.tcl)
 GDS_KEY := $(call content_key,$(FINAL_KEY),flow/gds.py)
 VIEWS_KEY := $(call content_key,$(FINAL_KEY),flow/views.tcl)
-
-include eco/eco_kit.mk
 
 SRAM_LIB := $(BUILD_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -71,7 +76,8 @@ LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_SRAM_LIB=$(SRAM_LIB
              FLOW_FINAL_DIR=$(FINAL_DIR) FLOW_HOOKS=$(LAYOUT_HOOKS) \
              FLOW_SDC="$(SDC_FLOW)" FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(REPORTS) \
              FLOW_PIN_REGIONS=$(BUILD_DIR)/pin_regions.tcl \
-             FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt
+             FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+             FLOW_POWER_VCD=$(WORKLOAD_VCD) FLOW_POWER_SCOPE=$(BENCH_TOP)/dut
 
 # $(call layout_stage,SCRIPT,INPUT,STAGE): runs flow/SCRIPT.tcl on INPUT and writes STAGE.odb and STAGE.def
 define layout_stage
@@ -86,24 +92,21 @@ define layout_stage
 endef
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
-        global_route route fill final gds views handoff frozen-handoff pin-order reports picture route-picture \
-        layout-picture check-floorplan check-final-floorplan test-floorplan-check signoff signoff-frozen \
-        signoff-eco signoff-early check-pin-order test-pin-order-check clean
+        global_route route fill final gds views handoff pin-order reports picture route-picture \
+        layout-picture check-floorplan check-final-floorplan test-floorplan-check signoff signoff-early check-pin-order test-pin-order-check clean
 
 all: handoff
 
-# Views and reports of the frozen close and of the ECO after the kit update
-handoff: frozen-handoff eco-handoff
-
-frozen-handoff: gds views pin-order reports
+# Views and reports for the chip
+handoff: gds views pin-order reports
 
 # Pin order of the final layout, for the neighbors
 pin-order: final
 	PIN_ORDER_DEF=$(FINAL_DIR)/$(DESIGN).def PIN_ORDER_SRAM_LEF=$(SRAM_LEF) PIN_ORDER_FILE=$(FINAL_DIR)/$(DESIGN).pins \
 	  openroad -no_splash -exit scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -5 $(LOGS)/pin_order.log; exit 1; }
 
-# Run-time copy of the SRAM view
-$(STAMPS)/kit.$(KIT_KEY):
+# Run-time copy of the SRAM view, after the kit update
+$(STAMPS)/kit.$(KIT_KEY): $(KIT_UPDATE_STAMP)
 	@mkdir -p $(STAMPS)
 	@rm -f $(STAMPS)/kit.*
 	tclsh flow/sram_views.tcl $(SRAM_LIB) $(SRAM_LEF)
@@ -133,7 +136,20 @@ $(STAMPS)/3_power_grid.$(POWER_GRID_KEY): $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
 $(STAMPS)/4_scan_swap.$(SCAN_SWAP_KEY): $(STAMPS)/3_power_grid.$(POWER_GRID_KEY)
 	$(call layout_stage,scan_swap,$(BUILD_DIR)/3_power_grid.odb,4_scan_swap)
 
-$(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY): $(STAMPS)/4_scan_swap.$(SCAN_SWAP_KEY)
+# The workload's ports, dumped from the RTL, which placement and repair
+# play to price power
+WORKLOAD_VCD := $(BUILD_DIR)/workload_ports.vcd
+
+$(STAMPS)/workload_vcd.$(WORKLOAD_VCD_KEY): $(STAMPS)/1_synth.$(SYNTH_KEY)
+	@mkdir -p $(STAMPS) $(LOGS)
+	@rm -f $(STAMPS)/workload_vcd.*
+	@printf '%s\n' $(BENCH_CELL_OPTIONS) $(RTL_FILES) $(BENCH_TB) tests/workload_ports.sv > $(BUILD_DIR)/workload_ports.f
+	$(RUN_SIMULATOR) -f $(BUILD_DIR)/workload_ports.f +test=workload +seed=1 +period_ns=12.35 \
+	  +port_vcd=$(WORKLOAD_VCD) > $(LOGS)/workload_vcd.log 2>&1 || { tail -20 $(LOGS)/workload_vcd.log; exit 1; }
+	@grep -q "^BENCH PASS" $(LOGS)/workload_vcd.log || { tail -20 $(LOGS)/workload_vcd.log; exit 1; }
+	@touch $@
+
+$(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY): $(STAMPS)/4_scan_swap.$(SCAN_SWAP_KEY) $(STAMPS)/workload_vcd.$(WORKLOAD_VCD_KEY)
 	$(call layout_stage,global_place,$(BUILD_DIR)/4_scan_swap.odb,5_global_place)
 
 $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY): $(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY)
@@ -223,7 +239,7 @@ define handoff_reports
 endef
 
 reports: final
-	$(call handoff_reports,$(FINAL_DIR),$(KIT)/sky130_fd_sc_hd/lib,$(LOGS))
+	$(call handoff_reports,$(FINAL_DIR),$(KIT_UPDATE_DIR),$(LOGS))
 
 # Pictures of the floorplan and of the placed layout
 picture: place
@@ -263,31 +279,19 @@ test-floorplan-check: place
 	  tail -20 $(LOGS)/flipped_macro.log; exit 1; }
 	@echo "floorplan check failed on the flipped macro, as it must"
 
-# The whole sign-off of the frozen close and then of the ECO, each followed
-# by the project's own checks of what the command does not measure:
-# floorplan and utilization of the final layout, supplies, equivalence,
-# four-state reset and scan shift simulations. A failure of one part does
-# not stop the other.
+# The whole sign-off, followed by the project's own checks of what the
+# command does not measure: floorplan and utilization of the final layout,
+# pin order, supplies, equivalence, four-state reset and scan shift
+# simulations and banned cells. A failure of one part does not stop the
+# others.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_FLAGS ?=
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
-signoff-frozen: frozen-handoff
+signoff: handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-final-floorplan check-pin-order test-pin-order-check check-supply check-equivalence check-reset check-scan-shift || status=1; \
-	exit $$status
-
-signoff-eco: eco-handoff
-	@status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-banned check-eco || status=1; \
+	$(MAKE) --no-print-directory check-final-floorplan check-pin-order test-pin-order-check check-supply \
+	  check-equivalence check-reset check-scan-shift check-banned check-port-trace || status=1; \
 	exit $$status
 
 # The committed pin order against the one that a final layout gives
@@ -324,6 +328,3 @@ clean:
 .PHONY: tables
 tables:
 	python3 model/gen_tables.py
-
-# ECO on the routed database, after the kit update
-include eco/eco.mk

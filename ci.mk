@@ -79,10 +79,11 @@ ci-signoff-early: place
 # Control outputs after reset, on the synthesized netlist
 ci-reset: check-reset test-reset-check
 
-# The kit update and its check, and the banned-cell count, which must
-# fail on the placed netlist of the original kit
-ci-kit: check-eco-kit test-kit-check placed-netlist
-	@$(MAKE) --no-print-directory test-banned-check FROZEN_NETLIST=$(PLACED_NETLIST)
+# The kit update and its check, and the banned-cell count of the
+# synthesized and placed netlists, which must fail on a doctored copy
+ci-kit: check-kit-update test-kit-check placed-netlist
+	@$(MAKE) --no-print-directory check-banned BANNED_NETLISTS="$(NETLIST) $(PLACED_NETLIST)"
+	@$(MAKE) --no-print-directory test-banned-check BANNED_TEST_NETLIST=$(PLACED_NETLIST)
 
 # Shift through every scan chain of the placed netlist, then one capture
 ci-scan-shift: check-scan-shift test-scan-shift-check test-scan-capture-check

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 load_checkpoint $::env(FLOW_INPUT)
+price_workload_power
 
 set reports $::env(FLOW_REPORTS)
 set_dont_use $flow(dont_use)
@@ -34,6 +35,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 write_timing_reports clock_tree
+report_workload_power $::env(FLOW_POWER_VCD) $::env(FLOW_POWER_SCOPE) slow $reports/clock_tree_power.rpt
 report_clock_skew -digits 3 >> $reports/clock_skew.rpt
 
 # Read paths of each bank, with both clock edges traced

@@ -8,6 +8,11 @@ set_thread_count $::env(FLOW_THREADS)
 proc route_first_options {nets} {
   return {}
 }
+proc use_power_test {vcd scope} {
+}
+proc report_workload_power {vcd scope scene file} {
+  report_power -corner $scene > $file
+}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
@@ -33,7 +38,7 @@ proc read_constraints {} {
       error "$sdc holds a constraint that matches nothing"
     }
   }
-  source $flow(platform_dir)/setRC.tcl
+  source $flow(wire_rc)
 }
 
 proc set_layers {} {
@@ -47,6 +52,13 @@ proc load_checkpoint {odb} {
   read_db $odb
   read_constraints
   set_layers
+}
+
+# The workload's port activity, from global placement on
+proc price_workload_power {} {
+  if {[info exists ::env(FLOW_POWER_VCD)] && $::env(FLOW_POWER_VCD) ne ""} {
+    use_power_test $::env(FLOW_POWER_VCD) $::env(FLOW_POWER_SCOPE)
+  }
 }
 
 proc save_checkpoint {odb {def ""}} {

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 load_checkpoint $::env(FLOW_INPUT)
+price_workload_power
 
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
@@ -67,6 +68,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 write_timing_reports placed
+report_workload_power $::env(FLOW_POWER_VCD) $::env(FLOW_POWER_SCOPE) slow $reports/placed_power.rpt
 report_wns
 report_tns
 report_design_area

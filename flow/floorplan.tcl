@@ -155,21 +155,108 @@ foreach inst $banks {
     [dbu [$box xMin]] [dbu [$box yMin]]]
 }
 
+# Port-0 clock pins
+# clk0 sits on each macro's west edge. For a bank with a channel to its
+# west, the port-0 gate goes in that channel level with the pin. The
+# western banks face the core's edge, so their gates go at the band's edge.
+proc write_clock_box {bank} {
+  return [[$bank findITerm clk0] getBBox]
+}
+
+proc row_floor {y} {
+  global core_ly row
+  return [expr {$core_ly + floor(($y - $core_ly) / $row) * $row}]
+}
+
+set gate_rows 4
+
 # Channels between neighbouring macros
 # Soft blockages keep logic out of the gaps, where global routing crowds
-# at their mouths, and still let repair put buffers there.
-foreach row [list $north_banks $south_banks] {
-  foreach left_bank [lrange $row 0 end-1] right_bank [lrange $row 1 end] {
+# at their mouths, and still let repair put buffers there. Each is cut
+# where the port-0 gate of the bank east of it stands.
+foreach bank_row [list $north_banks $south_banks] {
+  foreach left_bank [lrange $bank_row 0 end-1] right_bank [lrange $bank_row 1 end] {
     set left [$left_bank getBBox]
     set right [$right_bank getBBox]
-    set gap [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
-    $gap setSoft
+    set pin [write_clock_box $right_bank]
+    set window_ly [um [row_floor [expr {[dbu [$pin yMin]] - ($gate_rows / 2) * $row}]]]
+    set window_uy [expr {$window_ly + [um [expr {$gate_rows * $row}]]}]
+    foreach {ly uy} [list [$left yMin] $window_ly $window_uy [$left yMax]] {
+      if {$uy > $ly} {
+        set gap [odb::dbBlockage_create $block [$left xMax] $ly [$right xMin] $uy]
+        $gap setSoft
+      }
+    }
   }
 }
 
 # Taps, with rows cut round each macro by its halo
 tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_cell) \
   -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
+
+# Port-0 gates, fixed before placement
+proc overlaps_placed {block lx ly ux uy} {
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# From the wanted spot, step away from the pin one site at a time until
+# the gate clears the taps
+proc fix_gate {gate x y step} {
+  global block flow
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set lx [um [on_site $x]]
+  set ly [um $y]
+  for {set tries 0} {$tries < 100} {incr tries} {
+    if {![overlaps_placed $block $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]]} {
+      $gate setOrient R0
+      $gate setLocation $lx $ly
+      $gate setPlacementStatus FIRM
+      return
+    }
+    incr lx [um [expr {$step * $flow(site_width)}]]
+  }
+  error "no free site for [$gate getName] near $x $y"
+}
+
+foreach bank $banks {
+  set gate_name [string map {u_sram u_write_gate.u_icg} [$bank getName]]
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no port-0 clock gate $gate_name"
+  }
+  set box [$bank getBBox]
+  set pin [write_clock_box $bank]
+  set gate_width [dbu [[$gate getMaster] getWidth]]
+  if {[dbu [$box xMin]] - $core_lx > $flow(macro_halo) + $gate_width} {
+    # in the channel, against the halo, on the pin's row
+    set x [expr {[dbu [$box xMin]] - $flow(macro_halo) - $gate_width}]
+    set y [row_floor [dbu [$pin yMin]]]
+    set step -1
+  } elseif {[$bank getOrient] eq "MX"} {
+    # below a north bank, in the band's top row
+    set x [expr {[dbu [$box xMin]] + $flow(macro_halo)}]
+    set y [row_floor [expr {[dbu [$box yMin]] - $flow(macro_halo) - $row}]]
+    set step 1
+  } else {
+    # above a south bank, in the band's bottom row
+    set x [expr {[dbu [$box xMin]] + $flow(macro_halo)}]
+    set y [expr {[row_floor [expr {[dbu [$box yMax]] + $flow(macro_halo)}]] + $row}]
+    set step 1
+  }
+  fix_gate $gate $x $y $step
+  set placed [$gate getBBox]
+  puts [format "floorplan: %-40s at %8.2f %8.2f, %6.1f um from clk0" $gate_name \
+    [dbu [$placed xMin]] [dbu [$placed yMin]] \
+    [expr {abs([dbu [$placed xMax]] - [dbu [$pin xMin]]) + abs([dbu [$placed yMin]] - [dbu [$pin yMin]])}]]
+}
 
 # Pins by edge
 proc bank_edge {inst edge} {

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 load_checkpoint $::env(FLOW_INPUT)
+price_workload_power
 
 set_placement_padding -masters $flow(tie_cell) -left 1 -right 1
 

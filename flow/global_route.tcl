@@ -3,6 +3,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_checkpoint $::env(FLOW_INPUT)
+price_workload_power
 
 set reports $::env(FLOW_REPORTS)
 set_dont_use $flow(dont_use)

@@ -4,9 +4,17 @@
 set flow(platform_dir) $::env(FLOW_HOME)/platforms/sky130hd
 set flow(tech_lef) $flow(platform_dir)/lef/sky130_fd_sc_hd.tlef
 set flow(cell_lef) $flow(platform_dir)/lef/sky130_fd_sc_hd_merged.lef
-set flow(cell_lib_dir) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+# The foundry's kit update: its Liberty leaves out the banned cells, and its
+# wire RC and extraction rules carry the raised capacitance
+if {[info exists ::env(FLOW_KIT_DIR)]} {
+  set flow(kit_update_dir) [file normalize $::env(FLOW_KIT_DIR)]
+} else {
+  set flow(kit_update_dir) [file normalize build/kit_update]
+}
+set flow(cell_lib_dir) $flow(kit_update_dir)
 set flow(slow_lib) $flow(cell_lib_dir)/sky130_fd_sc_hd__ss_100C_1v60.lib
 set flow(fast_lib) $flow(cell_lib_dir)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set flow(wire_rc) $flow(kit_update_dir)/setRC.tcl
 set flow(corners) [dict create slow $flow(slow_lib) fast $flow(fast_lib)]
 set flow(sram) sky130_sram_2kbyte_1rw1r_32x512_8
 # The layout reads a run-time copy of the SRAM's LEF with antenna values
@@ -24,6 +32,15 @@ set flow(dont_use) {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
 }
+# The banned cells have no Liberty in the update, and are barred by name too
+set banned_file [open kit/banned_cells.txt]
+foreach line [split [read $banned_file] \n] {
+  set pattern [string trim [lindex [split $line #] 0]]
+  if {$pattern ne ""} {
+    lappend flow(dont_use) $pattern
+  }
+}
+close $banned_file
 
 # Synthesis
 set flow(synth_effort) medium
@@ -128,9 +145,9 @@ set flow(fill_cells) {
 
 # Parasitics of the final layout, by corner
 set flow(extraction_rules) [dict create \
-  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-  typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
-  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+  slow $flow(kit_update_dir)/rules.openrcx.sky130A.max.calibre \
+  typical $flow(kit_update_dir)/rules.openrcx.sky130A.nom.calibre \
+  fast $flow(kit_update_dir)/rules.openrcx.sky130A.min.calibre]
 
 # Views of the block, one Liberty file for each corner
 set flow(view_corners) [dict create \

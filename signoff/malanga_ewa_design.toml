@@ -1,4 +1,4 @@
-# Malanga-EWA: the design's part of the sign-off, shared by the frozen close and its ECO
+# Malanga-EWA: the design's part of the sign-off
 design = "design.json"
 
 # modes
