@@ -15,6 +15,7 @@ module ewa_apb_regs
 ) (
   input  logic                   pclk,
   input  logic                   apb_rst_n,
+  input  logic                   scan_en,
 
   // APB, whose address bits 1:0 and unused data bits are ignored
   input  logic                   apb_psel,
@@ -61,14 +62,24 @@ module ewa_apb_regs
   logic [31:0] read_value;
   logic [31:0] read_data;
   logic        read_error;
+  logic        register_clk;
 
   assign word_address  = apb_paddr[7:2];
   assign address_valid = (word_address <= ADDRESS_LOAD);
   assign access_phase  = apb_psel && apb_penable;
   assign write_access  = access_phase && apb_pwrite && address_valid;
 
-  // register writes
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  // Register writes. The gate also opens in reset, because a simulation
+  // that starts in reset sees no falling reset edge and takes the reset
+  // values at a clock edge.
+  ewa_clock_gate u_register_gate (
+    .clk         (pclk),
+    .enable      (write_access || !apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       sharpness    <= 8'h40;
       column_first <= 8'h00;

@@ -11,6 +11,9 @@ module ewa_config_cdc
 #(
   parameter int ROWS = 7
 ) (
+  // scan
+  input  logic                   scan_en,
+
   // APB side
   input  logic                   pclk,
   input  logic                   apb_rst_n,
@@ -49,6 +52,7 @@ module ewa_config_cdc
   logic                   load_wanted_sync;
   settings_t              snapshot_settings;
   logic [STATUS_BITS-1:0] snapshot_clear;
+  logic                   snapshot_clk;
 
   // core side
   logic                   request_sync;
@@ -56,6 +60,7 @@ module ewa_config_cdc
   logic                   load_wanted;
   logic                   load;
   logic [STATUS_BITS-1:0] status;
+  logic                   settings_clk;
 
   // The acknowledge crosses inverted, so that the synchronizer's reset
   // value means "not seen low". After an APB reset the request therefore
@@ -120,7 +125,14 @@ module ewa_config_cdc
 
   // The snapshot has no reset. It changes only as the request rises, so a
   // handshake cut by a reset never loads a mix of old and new values.
-  always_ff @(posedge pclk) begin
+  ewa_clock_gate u_snapshot_gate (
+    .clk         (pclk),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (request_start) begin
       snapshot_settings <= register_settings;
       snapshot_clear    <= clear_pending;
@@ -148,8 +160,17 @@ module ewa_config_cdc
   end
 
   // The staged set starts from the register defaults, so that nothing in
-  // the core sees an unknown setting before the first load.
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // the core sees an unknown setting before the first load. Its gate also
+  // opens in reset, because a simulation that starts in reset sees no
+  // falling reset edge and takes the reset values at a clock edge.
+  ewa_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (load || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       settings <= SETTINGS_DEFAULT;
     end else if (load) begin

@@ -14,6 +14,7 @@ module ewa_line_writer
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // line link
   input  logic                ln_valid,
@@ -54,6 +55,7 @@ module ewa_line_writer
   logic                last_of_half;
   logic                length_error;
   logic                cut;
+  logic                word_clk;
 
   assign take = ln_valid && ln_ready;
 
@@ -66,54 +68,74 @@ module ewa_line_writer
   assign cut            = ln_sof && in_line && synced;
   assign length_error   = (starting ? 1'b1 : !chroma_half) || !last_of_half || (!starting && overflow);
 
+  // Word state and bank write registers, clocked only for a kept word. The
+  // gate also opens in reset, because a simulation that starts in reset sees
+  // no falling reset edge and takes the reset values at a clock edge.
+  ewa_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      ((take && keep) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced       <= 1'b0;
+      in_line      <= 1'b0;
+      chroma_half  <= 1'b0;
+      overflow     <= 1'b0;
+      word_index   <= '0;
+      words        <= '0;
+      writer_field <= '0;
+    end else if (take && keep) begin
+      synced <= 1'b1;
+      if (ln_sof) begin
+        writer_field <= writer_field + 2'd1;
+      end
+      if (starting) begin
+        words <= line_words;
+      end
+
+      if (ln_eol) begin
+        in_line     <= 1'b0;
+        chroma_half <= 1'b0;
+        overflow    <= 1'b0;
+        word_index  <= '0;
+      end else begin
+        in_line <= 1'b1;
+        // Chroma words past the half wrap within the 256 chroma addresses.
+        if (!starting && chroma_half) begin
+          word_index <= word_index + 9'd1;
+          if (last_of_half) begin
+            overflow <= 1'b1;
+          end
+        end else if (last_of_half) begin
+          word_index  <= '0;
+          chroma_half <= 1'b1;
+          overflow    <= 1'b0;
+        end else begin
+          word_index  <= index_now + 9'd1;
+          chroma_half <= 1'b0;
+          overflow    <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // line end and the length check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      synced            <= 1'b0;
-      in_line           <= 1'b0;
-      chroma_half       <= 1'b0;
-      overflow          <= 1'b0;
-      word_index        <= '0;
-      words             <= '0;
       line_held         <= 1'b0;
-      writer_field      <= '0;
       line_length_event <= 1'b0;
     end else begin
       line_length_event <= 1'b0;
 
       if (take && keep) begin
-        synced <= 1'b1;
-        if (ln_sof) begin
-          writer_field <= writer_field + 2'd1;
-        end
-        if (starting) begin
-          words <= line_words;
-        end
-
         if (ln_eol) begin
-          in_line     <= 1'b0;
-          chroma_half <= 1'b0;
-          overflow    <= 1'b0;
-          word_index  <= '0;
-          line_held   <= !(drop_lines && !ln_sof);
+          line_held         <= !(drop_lines && !ln_sof);
           line_length_event <= cut || length_error;
         end else begin
-          in_line           <= 1'b1;
           line_length_event <= cut;
-          // Chroma words past the half wrap within the 256 chroma addresses.
-          if (!starting && chroma_half) begin
-            word_index <= word_index + 9'd1;
-            if (last_of_half) begin
-              overflow <= 1'b1;
-            end
-          end else if (last_of_half) begin
-            word_index  <= '0;
-            chroma_half <= 1'b1;
-            overflow    <= 1'b0;
-          end else begin
-            word_index  <= index_now + 9'd1;
-            chroma_half <= 1'b0;
-            overflow    <= 1'b0;
-          end
         end
       end
 
@@ -163,9 +185,13 @@ module ewa_line_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_address <= address_next;
-    write_data    <= ln_data;
+  // A bank samples these only in the cycle after a kept word, so they load
+  // only then.
+  always_ff @(posedge word_clk) begin
+    if (take && keep) begin
+      write_address <= address_next;
+      write_data    <= ln_data;
+    end
   end
 
 endmodule

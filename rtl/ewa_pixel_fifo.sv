@@ -10,6 +10,7 @@ module ewa_pixel_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // pixel from the normalizer
   input  logic        pixel_valid,
@@ -41,12 +42,20 @@ module ewa_pixel_fifo #(
   count_t                 reserved;
   logic                   pop;
   logic [21:0]            head;
+  logic                   entry_clk;
 
   assign pop            = px_valid && px_ready;
   assign occupancy_next = occupancy + count_t'(pixel_valid) - count_t'(pop);
 
   // Entries carry no reset, because an entry is read only after a write.
-  always_ff @(posedge clk) begin
+  ewa_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (pixel_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (pixel_valid) begin
       entry[write_pointer] <= {pixel_flags, pixel_data};
     end

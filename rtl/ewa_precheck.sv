@@ -16,6 +16,7 @@ module ewa_precheck
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // footprint link
   input  logic                     fp_valid,
@@ -105,26 +106,42 @@ module ewa_precheck
   logic signed [17:2]       v_1;
   logic                     cr_1;
   logic [1:0]               flags_1;
+  logic                     load_1;
+  logic                     clk_1;
+
+  // A stage loads only in the cycles after which its valid bit is set, and
+  // its clock gate opens on the same condition. Nothing reads the data of a
+  // stage whose valid bit is low, so the skipped loads change no output.
+  assign load_1 = fp_valid && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= fp_valid && !flush;
+      valid_1 <= load_1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    low_a_1  <= fp_a * settings.sharpness[3:0];
-    high_a_1 <= fp_a * settings.sharpness[7:4];
-    low_b_1  <= signed'(fp_b) * signed'({1'b0, settings.sharpness[3:0]});
-    high_b_1 <= signed'(fp_b) * signed'({1'b0, settings.sharpness[7:4]});
-    low_c_1  <= fp_c * settings.sharpness[3:0];
-    high_c_1 <= fp_c * settings.sharpness[7:4];
-    u_1      <= fp_u[17:2];
-    v_1      <= fp_v[17:2];
-    cr_1     <= fp_cr;
-    flags_1  <= fp_flags;
+  ewa_clock_gate u_gate_1 (
+    .clk         (clk),
+    .enable      (load_1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_1)
+  );
+
+  always_ff @(posedge clk_1) begin
+    if (load_1) begin
+      low_a_1  <= fp_a * settings.sharpness[3:0];
+      high_a_1 <= fp_a * settings.sharpness[7:4];
+      low_b_1  <= signed'(fp_b) * signed'({1'b0, settings.sharpness[3:0]});
+      high_b_1 <= signed'(fp_b) * signed'({1'b0, settings.sharpness[7:4]});
+      low_c_1  <= fp_c * settings.sharpness[3:0];
+      high_c_1 <= fp_c * settings.sharpness[7:4];
+      u_1      <= fp_u[17:2];
+      v_1      <= fp_v[17:2];
+      cr_1     <= fp_cr;
+      flags_1  <= fp_flags;
+    end
   end
 
   assign head_start_of_field = valid_1 && flags_1[0];
@@ -247,31 +264,44 @@ module ewa_precheck
   logic [1:0]               remainder_2;
   logic                     cr_2;
   logic [1:0]               flags_2;
+  logic                     load_2;
+  logic                     clk_2;
+
+  assign load_2 = valid_1 && fp_valid && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
     end else begin
-      valid_2 <= valid_1 && fp_valid && !flush;
+      valid_2 <= load_2;
     end
   end
 
+  ewa_clock_gate u_gate_2 (
+    .clk         (clk),
+    .enable      (load_2),
+    .test_enable (scan_en),
+    .gated_clk   (clk_2)
+  );
+
   // B'^2 is at most 2^28, so its 29 bits are unsigned
-  always_ff @(posedge clk) begin
-    a_2          <= scaled_a;
-    b_2          <= scaled_b;
-    c_2          <= scaled_c;
-    product_ac_2 <= scaled_a * scaled_c;
-    product_bb_2 <= 29'(30'(scaled_b) * 30'(scaled_b));
-    shift_2      <= shift_next;
-    u_fraction_2 <= u_1[5:2];
-    v_fraction_2 <= v_1[5:2];
-    row_base_2   <= 13'(fv_next) - 13'(HALF);
-    candidate_2  <= candidate_next;
-    third_2      <= third_product[24:13];
-    remainder_2  <= remainder_next;
-    cr_2         <= cr_1;
-    flags_2      <= flags_1;
+  always_ff @(posedge clk_2) begin
+    if (load_2) begin
+      a_2          <= scaled_a;
+      b_2          <= scaled_b;
+      c_2          <= scaled_c;
+      product_ac_2 <= scaled_a * scaled_c;
+      product_bb_2 <= 29'(30'(scaled_b) * 30'(scaled_b));
+      shift_2      <= shift_next;
+      u_fraction_2 <= u_1[5:2];
+      v_fraction_2 <= v_1[5:2];
+      row_base_2   <= 13'(fv_next) - 13'(HALF);
+      candidate_2  <= candidate_next;
+      third_2      <= third_product[24:13];
+      remainder_2  <= remainder_next;
+      cr_2         <= cr_1;
+      flags_2      <= flags_1;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -354,35 +384,48 @@ module ewa_precheck
   logic signed [2:0]        low_3 [2];
   logic                     cr_3;
   logic [1:0]               flags_3;
+  logic                     load_3;
+  logic                     clk_3;
+
+  assign load_3 = valid_2 && fp_valid && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
     end else begin
-      valid_3 <= valid_2 && fp_valid && !flush;
+      valid_3 <= load_3;
     end
   end
 
-  always_ff @(posedge clk) begin
-    recip_3         <= extent_recip(dq_normal[28:23]);
-    a_fixed_3       <= a_wide[20:0];
-    c_fixed_3       <= c_wide[20:0];
-    a_big_3         <= take_all || (a_wide[42:21] != '0);
-    c_big_3         <= take_all || (c_wide[42:21] != '0);
-    a_3             <= a_2;
-    b_3             <= b_2;
-    c_3             <= c_2;
-    shift_3         <= shift_2;
-    u_fraction_3    <= u_fraction_2;
-    v_fraction_3    <= v_fraction_2;
-    row_base_3      <= row_base_2;
-    candidate_3     <= candidate_2;
-    remainder_3     <= remainder_2;
-    third_3         <= third_2[7:0];
-    high_3          <= high_next;
-    low_3           <= low_next;
-    cr_3            <= cr_2;
-    flags_3         <= flags_2;
+  ewa_clock_gate u_gate_3 (
+    .clk         (clk),
+    .enable      (load_3),
+    .test_enable (scan_en),
+    .gated_clk   (clk_3)
+  );
+
+  always_ff @(posedge clk_3) begin
+    if (load_3) begin
+      recip_3         <= extent_recip(dq_normal[28:23]);
+      a_fixed_3       <= a_wide[20:0];
+      c_fixed_3       <= c_wide[20:0];
+      a_big_3         <= take_all || (a_wide[42:21] != '0);
+      c_big_3         <= take_all || (c_wide[42:21] != '0);
+      a_3             <= a_2;
+      b_3             <= b_2;
+      c_3             <= c_2;
+      shift_3         <= shift_2;
+      u_fraction_3    <= u_fraction_2;
+      v_fraction_3    <= v_fraction_2;
+      row_base_3      <= row_base_2;
+      candidate_3     <= candidate_2;
+      remainder_3     <= remainder_2;
+      third_3         <= third_2[7:0];
+      high_3          <= high_next;
+      low_3           <= low_next;
+      cr_3            <= cr_2;
+      flags_3         <= flags_2;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -444,33 +487,46 @@ module ewa_precheck
   logic signed [2:0]        low_4 [2];
   logic                     cr_4;
   logic [1:0]               flags_4;
+  logic                     load_4;
+  logic                     clk_4;
+
+  assign load_4 = valid_3 && fp_valid && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
     end else begin
-      valid_4 <= valid_3 && fp_valid && !flush;
+      valid_4 <= load_4;
     end
   end
 
-  always_ff @(posedge clk) begin
-    luma_rows_4     <= candidate_3 & row_inside_luma;
-    chroma_rows_4   <= candidate_3 & row_inside_chroma;
-    column_luma_4   <= column_inside_luma;
-    column_chroma_4 <= column_inside_chroma;
-    a_4             <= a_3;
-    b_4             <= b_3;
-    c_4             <= c_3;
-    shift_4         <= shift_3;
-    u_fraction_4    <= u_fraction_3;
-    v_fraction_4    <= v_fraction_3;
-    row_base_4      <= row_base_3;
-    remainder_4     <= remainder_3;
-    third_4         <= third_3;
-    high_4          <= high_3;
-    low_4           <= low_3;
-    cr_4            <= cr_3;
-    flags_4         <= flags_3;
+  ewa_clock_gate u_gate_4 (
+    .clk         (clk),
+    .enable      (load_4),
+    .test_enable (scan_en),
+    .gated_clk   (clk_4)
+  );
+
+  always_ff @(posedge clk_4) begin
+    if (load_4) begin
+      luma_rows_4     <= candidate_3 & row_inside_luma;
+      chroma_rows_4   <= candidate_3 & row_inside_chroma;
+      column_luma_4   <= column_inside_luma;
+      column_chroma_4 <= column_inside_chroma;
+      a_4             <= a_3;
+      b_4             <= b_3;
+      c_4             <= c_3;
+      shift_4         <= shift_3;
+      u_fraction_4    <= u_fraction_3;
+      v_fraction_4    <= v_fraction_3;
+      row_base_4      <= row_base_3;
+      remainder_4     <= remainder_3;
+      third_4         <= third_3;
+      high_4          <= high_3;
+      low_4           <= low_3;
+      cr_4            <= cr_3;
+      flags_4         <= flags_3;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -582,6 +638,7 @@ module ewa_precheck
   logic signed [14:0]       stored_b;
   logic [13:0]              stored_c;
   logic [2:0]               stored_shift;
+  logic                     store_clk;
   logic                     paired;
 
   assign paired = cr_4 && expected_cr;
@@ -705,7 +762,14 @@ module ewa_precheck
     end
   end
 
-  always_ff @(posedge clk) begin
+  ewa_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (accept && in_field && !cr_4),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (accept && in_field && !cr_4) begin
       stored_nonempty   <= chroma_words_cr.nonempty && (chroma_rows_4 != '0);
       stored_first      <= chroma_words_cr.first;

@@ -15,6 +15,7 @@ module ewa_walker
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // head of the footprint link
   input  logic                  head_start_of_field,
@@ -91,6 +92,7 @@ module ewa_walker
   logic [ROWS-1:0]      chroma_mask;
   logic [2:0]           chroma_shift;
   logic                 chroma_kind;
+  logic                 walk_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,7 +107,14 @@ module ewa_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  ewa_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_start),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (walk_start) begin
       flags           <= walk_flags;
       bank            <= walk_write_bank;
@@ -227,6 +236,7 @@ module ewa_walker
   logic [3:0]           oldest_bank;
   logic                 oldest_in_use;
   logic                 field_start;
+  logic                 window_clk;
 
   assign oldest_bank = (write_bank == 4'(ROWS)) ? 4'd0 : write_bank + 4'd1;
 
@@ -254,26 +264,40 @@ module ewa_walker
   assign rotate = need_newer && line_held && field_open && !field_ended && !oldest_in_use;
   assign drop_lines = head_start_of_field && !field_ready && !field_ended;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The window registers change only when a line joins or a field starts.
+  // field_ready also falls at every acceptance and stays on the core clock.
+  // The gate also opens in reset, because a simulation that starts in reset
+  // sees no falling reset edge and takes the reset values at a clock edge.
+  ewa_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (field_start || rotate || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_newest <= -13'sd1;
       write_bank    <= '0;
       window_field  <= '0;
       field_open    <= 1'b0;
-      field_ready   <= 1'b0;
-    end else begin
-      if (field_start) begin
-        window_newest <= -13'sd1;
-        window_field  <= window_field + 2'd1;
-        field_open    <= 1'b1;
-        field_ready   <= 1'b1;
-      end else if (rotate) begin
-        window_newest <= window_newest + 13'sd1;
-        write_bank    <= oldest_bank;
-      end
-      if (fp_accept) begin
-        field_ready <= 1'b0;
-      end
+    end else if (field_start) begin
+      window_newest <= -13'sd1;
+      window_field  <= window_field + 2'd1;
+      field_open    <= 1'b1;
+    end else if (rotate) begin
+      window_newest <= window_newest + 13'sd1;
+      write_bank    <= oldest_bank;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_ready <= 1'b0;
+    end else if (fp_accept) begin
+      field_ready <= 1'b0;
+    end else if (field_start) begin
+      field_ready <= 1'b1;
     end
   end
 

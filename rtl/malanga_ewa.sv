@@ -89,6 +89,7 @@ module malanga_ewa #(
   ) u_apb_regs (
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
+    .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -107,6 +108,7 @@ module malanga_ewa #(
   ewa_config_cdc #(
     .ROWS (ROWS)
   ) u_config_cdc (
+    .scan_en           (scan_en),
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .register_settings (register_settings),
@@ -160,6 +162,7 @@ module malanga_ewa #(
   ewa_precheck #(.ROWS(ROWS)) u_precheck (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .fp_valid            (fp_valid),
     .fp_ready            (fp_ready),
     .fp_u                (fp_u),
@@ -316,6 +319,7 @@ module malanga_ewa #(
   ewa_walker #(.ROWS(ROWS)) u_walker (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .head_start_of_field  (head_start_of_field),
     .need_newer           (need_newer),
     .fp_accept            (fp_accept),
@@ -369,6 +373,7 @@ module malanga_ewa #(
   ewa_line_writer #(.ROWS(ROWS)) u_line_writer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .ln_valid          (ln_valid),
     .ln_ready          (ln_ready),
     .ln_data           (ln_data),
@@ -465,6 +470,7 @@ module malanga_ewa #(
   ewa_pixel_fifo u_pixel_fifo (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .pixel_valid  (pixel_valid),
     .pixel_data   (pixel_data),
     .pixel_flags  (pixel_flags),
