@@ -51,7 +51,7 @@ include kit/kit.mk
 
 KIT_KEY := $(call content_key,kit $(KIT_UPDATE_KEY),flow/sram_views.tcl $(KIT_FILES))
 SYNTH_KEY := $(call content_key,$(KIT_KEY) $(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC_FLOW) $(TOOL_FILES) flow/settings.tcl)
-FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/floorplan.tcl flow/common.tcl flow/settings.tcl)
+FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/floorplan.tcl flow/common.tcl flow/settings.tcl doc/malanga_ewa.pins)
 POWER_GRID_KEY := $(call content_key,$(FLOORPLAN_KEY),flow/power_grid.tcl)
 SCAN_SWAP_KEY := $(call content_key,$(POWER_GRID_KEY),flow/scan_swap.tcl)
 WORKLOAD_VCD_KEY := $(call content_key,$(SYNTH_KEY),tests/workload_ports.sv $(BENCH_TB) $(wildcard tests/cases/workload/*))
@@ -72,10 +72,11 @@ NETLIST := $(BUILD_DIR)/1_synth.v
 PLACED_DEF := $(BUILD_DIR)/7_detail_place.def
 FINAL_DIR := $(BUILD_DIR)/final
 
+include scripts/power.mk
+
 LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_SRAM_LIB=$(SRAM_LIB) FLOW_SRAM_LEF=$(SRAM_LEF) \
              FLOW_FINAL_DIR=$(FINAL_DIR) FLOW_HOOKS=$(LAYOUT_HOOKS) \
              FLOW_SDC="$(SDC_FLOW)" FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(REPORTS) \
-             FLOW_PIN_REGIONS=$(BUILD_DIR)/pin_regions.tcl \
              FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
              FLOW_POWER_VCD=$(WORKLOAD_VCD) FLOW_POWER_SCOPE=$(BENCH_TOP)/dut
 
@@ -221,7 +222,8 @@ views: $(STAMPS)/views.$(VIEWS_KEY)
 
 # Hand-off reports of a final layout: setup and hold in both modes at the
 # slow and fast corners, each mode's constraints, and the static drop on
-# both supplies, each in a session of its own.
+# both supplies at the activity of the final layout's workload run, each in
+# a session of its own.
 # $(call handoff_reports,FINAL_DIR,LIBERTY_DIR,LOGS)
 define handoff_reports
 	@mkdir -p $(1)/reports $(3)
@@ -232,6 +234,7 @@ define handoff_reports
 	  echo "reports: $$kind $$mode $$corner"; \
 	  FLOW_THREADS=$(THREADS) REPORT_FINAL_DIR=$(1) REPORT_TOP=$(DESIGN) REPORT_LIB_DIR=$(2) \
 	  REPORT_SRAM_LIB=$(SRAM_LIB) REPORT_SDC="$$sdc" REPORT_KIND=$$kind REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  REPORT_SAIF=$(POWER_FINAL_SAIF) REPORT_SCOPE=$(POWER_SCOPE) \
 	    $(RUN_LAYOUT) scripts/handoff_reports.tcl > $(3)/reports_$${kind}_$${mode}_$${corner}.log 2>&1 \
 	    || { tail -20 $(3)/reports_$${kind}_$${mode}_$${corner}.log; exit 1; }; \
 	done
@@ -239,6 +242,7 @@ define handoff_reports
 endef
 
 reports: final
+	@$(MAKE) --no-print-directory power-final-activity
 	$(call handoff_reports,$(FINAL_DIR),$(KIT_UPDATE_DIR),$(LOGS))
 
 # Pictures of the floorplan and of the placed layout

@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS := model function place floorplan equivalence kit signoff-early reset scan-shift
+CI_STEPS := model function port-trace place floorplan equivalence kit signoff-early reset scan-shift
 
 include tools/equivalence.mk
 
@@ -11,7 +11,7 @@ PLACED_NETLIST = $(BUILD_DIR)/7_detail_place.v
 FUNCTIONAL_NETLIST = $(BUILD_DIR)/7_detail_place_functional.v
 SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: ci ci-model ci-function ci-place ci-floorplan ci-equivalence ci-kit ci-signoff-early ci-reset ci-scan-shift \
+.PHONY: ci ci-model ci-function ci-port-trace ci-place ci-floorplan ci-equivalence ci-kit ci-signoff-early ci-reset ci-scan-shift \
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check \
         check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
@@ -54,6 +54,10 @@ ci:
 	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
+
+# Ports cycle for cycle as in release 1.0 on every bench run, and the
+# comparison's failing case
+ci-port-trace: check-port-trace test-port-trace-check
 
 # Model
 ci-model:

@@ -88,19 +88,52 @@ proc dbu {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Pins of each group go to their own stretch of one edge
-proc place_pins_by_region {regions} {
+# Each pin where the committed pin order puts it: edge, order, name,
+# center x and y in um, layer. The shapes are those of release 1.0's pins:
+# 0.14 by 0.485 um on the vertical layer and 0.8 by 0.3 um on the
+# horizontal one, each reaching the die's edge.
+proc place_pins_from_order {file} {
   global flow
-  foreach {patterns region} $regions {
-    set names {}
-    foreach pattern $patterns {
-      foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
-      }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set width [dict create $flow(pin_layer_vertical) [um 0.14] $flow(pin_layer_horizontal) [um 0.3]]
+  set depth [dict create $flow(pin_layer_vertical) [um 0.485] $flow(pin_layer_horizontal) [um 0.8]]
+  set order [open $file]
+  set count 0
+  while {[gets $order line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line edge index name x y layer_name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin order names $name, which the netlist does not have"
     }
-    set_io_pin_constraint -pin_names $names -region $region
+    set layer [$tech findLayer $layer_name]
+    set half [expr {[dict get $width $layer_name] / 2}]
+    set reach [dict get $depth $layer_name]
+    set x [um $x]
+    set y [um $y]
+    switch $edge {
+      north { set box [list [expr {$x - $half}] [expr {[$die yMax] - $reach}] [expr {$x + $half}] [$die yMax]] }
+      south { set box [list [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [expr {[$die yMin] + $reach}]] }
+      west  { set box [list [$die xMin] [expr {$y - $half}] [expr {[$die xMin] + $reach}] [expr {$y + $half}]] }
+      east  { set box [list [expr {[$die xMax] - $reach}] [expr {$y - $half}] [$die xMax] [expr {$y + $half}]] }
+      default { error "pin order puts $name on no edge: $edge" }
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}$box
+    $pin setPlacementStatus FIRM
+    incr count
   }
-  place_pins -hor_layers $flow(pin_layer_horizontal) -ver_layers $flow(pin_layer_vertical)
+  close $order
+  set ports [llength [$block getBTerms]]
+  if {$count != $ports} {
+    error "pin order places $count pins of $ports"
+  }
+  puts "pins: $count placed from $file"
 }
 
 # Figures of a stage, one per line, for the run table

@@ -258,38 +258,9 @@ foreach bank $banks {
     [expr {abs([dbu [$placed xMax]] - [dbu [$pin xMin]]) + abs([dbu [$placed yMin]] - [dbu [$pin yMin]])}]]
 }
 
-# Pins by edge
-proc bank_edge {inst edge} {
-  set box [$inst getBBox]
-  return [dbu [$box $edge]]
-}
-set north_gaps_lx [expr {[bank_edge [lindex $north_banks 0] xMax] - $flow(macro_spacing)}]
-set north_gaps_ux [expr {[bank_edge [lindex $north_banks 2] xMin] + $flow(macro_spacing)}]
-set south_gaps_lx [expr {[bank_edge [lindex $south_banks 0] xMax] - $flow(macro_spacing)}]
-set south_gaps_ux [expr {[bank_edge [lindex $south_banks 3] xMin] + $flow(macro_spacing)}]
-
-# The bypass corridor runs in the lower part of the band. The line input
-# enters above it, below the west bank where there is one.
-set corridor_ly [expr {$band_bottom + $flow(macro_spacing)}]
-if {$west_bank ne {}} {
-  set corridor_uy [expr {[bank_edge $west_bank yMin] - 2 * $flow(macro_spacing)}]
-  set line_uy [expr {[bank_edge $west_bank yMin] - $flow(macro_halo)}]
-} else {
-  set corridor_uy [expr {$band_middle - $flow(macro_spacing)}]
-  set line_uy [expr {$band_top - $flow(macro_spacing)}]
-}
-set line_ly $corridor_uy
-
-set pin_regions [list \
-  {fp_*} [format "top:%.2f-%.2f" $north_gaps_lx $north_gaps_ux] \
-  {ln_*} [format "left:%.2f-%.2f" $line_ly $line_uy] \
-  {bypass_in*} [format "left:%.2f-%.2f" $corridor_ly $corridor_uy] \
-  {bypass_out*} [format "right:%.2f-%.2f" $corridor_ly $corridor_uy] \
-  {px_*} [format "right:%.2f-%.2f" $corridor_uy [expr {$band_top - $flow(macro_spacing)}]] \
-  {apb_* pclk clk rst_n presetn scan_* test_mode} [format "bottom:%.2f-%.2f" $south_gaps_lx $south_gaps_ux]]
-set regions_file [open $::env(FLOW_PIN_REGIONS) w]
-puts $regions_file $pin_regions
-close $regions_file
-place_pins_by_region $pin_regions
+# Pins
+# Every pin keeps the position, layer and order of release 1.0, which the
+# chip's floorplan and the neighbors' pin orders are built on.
+place_pins_from_order $flow(pin_order_file)
 
 save_checkpoint $::env(FLOW_ODB) $::env(FLOW_DEF)

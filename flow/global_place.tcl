@@ -1,4 +1,4 @@
-# Global placement, then pins again beside the logic that they serve
+# Global placement
 
 source flow/common.tcl
 load_checkpoint $::env(FLOW_INPUT)
@@ -63,9 +63,5 @@ foreach cell $capture {
   $cell setPlacementStatus PLACED
 }
 
-set regions_file [open $::env(FLOW_PIN_REGIONS)]
-set regions [read $regions_file]
-close $regions_file
-place_pins_by_region $regions
 
 save_checkpoint $::env(FLOW_ODB)

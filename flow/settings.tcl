@@ -81,6 +81,8 @@ set flow(pin_edges) {
   {px_* bypass_out*} right
   {apb_* pclk clk rst_n presetn scan_* test_mode} bottom
 }
+# The pins of release 1.0, by edge and order
+set flow(pin_order_file) doc/malanga_ewa.pins
 set flow(pin_layer_horizontal) met3
 set flow(pin_layer_vertical) met2
 set flow(min_routing_layer) met1
