@@ -186,12 +186,16 @@ proc driver_of {net} {
   return [list none {}]
 }
 
-proc is_repeater {inst} {
-  return [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)[a-z0-9]*_} [[$inst getMaster] getName]]
+# bufinv is an inverter despite its name
+proc is_inverter {inst} {
+  return [regexp {__(inv|clkinv|clkinvlp|bufinv)_} [[$inst getMaster] getName]]
 }
 
-proc is_inverter {inst} {
-  return [regexp {__(inv|clkinv)_} [[$inst getMaster] getName]]
+proc is_repeater {inst} {
+  if {[is_inverter $inst]} {
+    return 0
+  }
+  return [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)[a-z0-9]*_} [[$inst getMaster] getName]]
 }
 
 proc clock_port {inst} {
