@@ -1,6 +1,6 @@
 # Equivalence of a netlist with the RTL
 
-EQUIVALENCE_CELL_LIB ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+EQUIVALENCE_CELL_LIB ?= $(KIT_UPDATE_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 EQUIVALENCE_WALL_S ?= 900
 EQUIVALENCE_CLOCKS := $(shell python3 -c "import json; print(', '.join(repr(clock['port']) for clock in json.load(open('design.json'))['clocks']))")
 
