@@ -92,7 +92,7 @@ define layout_stage
 	@touch $@
 endef
 
-.PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
+.PHONY: clock-arrivals all synth floorplan power_grid scan_swap global_place scan_stitch place clock_tree \
         global_route route fill final gds views handoff pin-order reports picture route-picture \
         layout-picture check-floorplan check-final-floorplan test-floorplan-check signoff signoff-early check-pin-order test-pin-order-check clean
 
@@ -244,6 +244,16 @@ endef
 reports: final
 	@$(MAKE) --no-print-directory power-final-activity
 	$(call handoff_reports,$(FINAL_DIR),$(KIT_UPDATE_DIR),$(LOGS))
+
+# Clock arrivals of the final layout at ss and at ff, one corner at a time:
+# banks, capture flops and other flops, and each bank's gated port clocks
+clock-arrivals: final
+	@for corner in slow fast; do \
+	  ARRIVALS_CORNER=$$corner ARRIVALS_FINAL_DIR=$(FINAL_DIR) ARRIVALS_SRAM_LIB=$(SRAM_LIB) ARRIVALS_SDC="$(SDC_FUNC)" \
+	    $(RUN_LAYOUT) scripts/clock_arrivals.tcl > $(LOGS)/clock_arrivals_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/clock_arrivals_$$corner.log; exit 1; }; \
+	  sed -n '/^clk arrivals/,$$p' $(LOGS)/clock_arrivals_$$corner.log | tee $(REPORTS)/clock_arrivals_$$corner.rpt; \
+	done
 
 # Pictures of the floorplan and of the placed layout
 picture: place

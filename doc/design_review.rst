@@ -213,3 +213,76 @@ records.
        derives the tree's skew bound and latency, and gates copied beside
        their registers were tried and not kept.
      - clock tree trials B17, arrivals of B18
+
+Release 1.1: power recovery
+===========================
+
+The release 1.1 section of the plan was reviewed the same way, against
+the requirements, the released RTL and the activity and per-instance
+power of release 1.0's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Release 1.1 plan: with unused lanes holding still, an unused lane of
+       a Cb footprint's first chroma column keeps the weight and product of
+       the last luma column, and the trees, which add every lane, take
+       seven luma taps into the Cb sums. The same happens in luma when a
+       footprint uses fewer rows than the one before.
+     - high
+     - An unused lane keeps loading its zero weight, so its product is
+       zero in every column. Data is gated only where it cannot change a
+       sum, and the tap array gains no gate.
+     - the locked bench's workload and chroma runs on the 1.1 RTL and
+       netlists (sign-off ``bench`` and ``gatesim``, run S12), and the
+       port-trace comparison with 1.0
+   * - P2
+     - Release 1.1 plan: gated capture registers have no reset, so a bank
+       unread since power-up keeps X, and at the top of a field lane rows 4
+       to 6 multiply that X by a zero weight, which gives an unknown
+       ``px_data`` in four-state simulation. The two-state runs of the
+       sign-off command do not show it.
+     - high
+     - The capture registers stay ungated: they load zero in every cycle
+       in which their bank was not read, as in 1.0, so they are zero from
+       the first edge after reset. A gate there would save about 0.1 mW.
+     - the locked bench in the four-state simulator (``make bench-sim``)
+       and the port-trace comparison on the 1.1 RTL
+   * - P3
+     - Release 1.1 plan: the power goal was not shown to be reachable.
+       Port gating saves 17.8 mW on port 0 and 4.0 mW on port 1, which
+       leaves 113.7 mW, and the rest had no budget.
+     - medium
+     - The goal is 110 mW, and each lever has a budget from S11's
+       per-instance power, taken by unit and kind before the RTL changed
+       and measured after each lever.
+     - the power check of the 1.1 sign-off (S12) and the power run record
+   * - P4
+     - Release 1.1 plan: the general mutant draw is caught at 26 of 30, at
+       the bar, and the locked bench cannot gain a test. A new gate enable
+       held at 1 only adds loads that meet nothing, which no port shows.
+     - medium
+     - Every power enable is written so that holding it high changes no
+       output: each gated register keeps its own load condition, and the
+       sign-off command's proof replaces such a mutant.
+     - the mutants check of the 1.1 sign-off (S12), with each survivor
+       analysed in its run record
+   * - P5
+     - Release 1.1 plan: ``clk0`` faces a macro channel under a soft
+       blockage or the core's west edge, so the placer puts every port-0
+       gate about 380 um from its pin.
+     - medium
+     - The floorplan fixes the port-0 gates by script, in the channel with
+       its blockage cut there, or at the band's edge for the two western
+       banks, and the tree balances the gated nets.
+     - the power run record (gate distances, gated net lengths and
+       arrivals at the SRAM pins) and the 1.1 sign-off's clocks and slack
+       checks (S12)
+

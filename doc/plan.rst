@@ -495,6 +495,16 @@ runs east to the pixel link and ``bypass_out`` on the east edge. Signals use li1
 vertical met4 straps and horizontal met5 straps. The met5 straps cross the
 macros and are the block's supply pins.
 
+Each port has its own clock gate (release 1.1). The read gate goes
+wherever the placer puts it, near ``clk1`` on the band side. ``clk0`` is on
+the macro's west edge, 41.5 um from its write edge, and faces either the
+60 um channel to the west or, for the two western banks, the core's west
+edge, where no row runs. Left to the placer, every port-0 gate would stand
+about 380 um from its pin. The floorplan therefore fixes each port-0 gate
+before placement: in the channel against the macro's halo, on the row of
+``clk0``, with the channel's soft blockage cut for four rows there, or for
+a western bank in the first row of the band at the macro's west end.
+
 The outline is sized from the synthesized netlist, with taps and an
 allowance for clock tree and repair buffers, for 44% utilization (cells,
 taps and macros over the core) at about 1.6:1, long side east-west. The
@@ -504,8 +514,9 @@ Clock tree
 ==========
 
 The ``clk`` tree has one root at the ``clk`` pin on the south edge, and
-its sinks are every register clock pin, both clock pins of each bank and
-the seven clock gates, whose branches are built below them. Banks are
+its sinks are every register clock pin and the clock gates, whose
+branches are built below them. In release 1.1 each bank's two clock pins
+are behind gates of their own. Banks are
 sinks like any flop, so a bank and the flops that capture its read data
 arrive together. The tree is built to a skew bound of 0.15 ns. The
 sign-off holds the registers of the port paths within 2% of the period
@@ -525,49 +536,85 @@ registers shortens the tree by two levels and 0.2 ns, but it balances the
 gated branches less closely and costs 0.17 ns of setup, so it is not
 used.
 
-Kit update by ECO
-=================
+Kit update
+==========
 
-After the close, the foundry's update changes the kit in two ways. It
-bans ``sky130_fd_sc_hd__mux4_1``, every drive of the xor3 and xnor3 cells
-and ``sky130_fd_sc_hd__dlygate4sd1_1``, and it raises the unit wire
-capacitance of li1, met1, met2 and met3 by 10%. ``eco/kit_update.py``
-writes the updated kit under ``build/eco_kit/`` from the installed one at
-build time: the three corners' Liberty without the banned cells, the
+After the close of release 1.0, the foundry's update changed the kit in
+two ways. It bans ``sky130_fd_sc_hd__mux4_1``, every drive of the xor3 and
+xnor3 cells and ``sky130_fd_sc_hd__dlygate4sd1_1``, and it raises the unit
+wire capacitance of li1, met1, met2 and met3 by 10%. ``kit/kit_update.py``
+writes the updated kit under ``build/kit_update/`` from the installed one
+at build time: the three corners' Liberty without the banned cells, the
 min, nom and max extraction rules with every li1 to met3 capacitance
 times 1.10, and the flow's own wire RC raised alike. It checks its output
 against the kit before any stage reads it.
 
-The frozen close's RTL and scripts are not changed by the update, so
-``make`` rebuilds its routed database, and the ECO runs as stages on a
-copy of it (``eco/``). Every banned instance is replaced where it stands:
+Release 1.0 took the update as an ECO on its frozen routed layout. That
+ECO, its stages and its sign-off configuration are kept at tag
+``release-1.0`` (commit a3c68b7), where ``make signoff`` rebuilds the
+frozen close and the ECO from a clean checkout. Release 1.1 is a new
+layout and reads the update natively: synthesis and every repair step
+take their cells from the updated Liberty and also bar the banned names,
+the flow's wire RC and extraction carry the raised capacitance, and the
+sign-off uses the updated Liberty and rules at every corner. The
+banned-cell count (``kit/count_banned.py``) must read zero on the
+synthesized and final netlists.
 
-================================  ==========================================
-banned cell                       replacement
-================================  ==========================================
-xor3 (any drive)                  xor2_1 on the two earliest inputs, then an
-                                  xor2 of the old drive on the latest input
-xnor3 (any drive)                 xor2_1 on the two earliest inputs, then an
-                                  xnor2 of the old drive on the latest input
-mux4_1                            mux4_2, else mux4_4, in place
-dlygate4sd1_1                     dlygate4sd2_1, else clkdlybuf4s18_1, else
-                                  dlygate4sd3_1, the first with setup and
-                                  hold met at its output
-================================  ==========================================
+Release 1.1: power recovery
+===========================
 
-A split keeps the latest input on the second cell, so the path that was
-critical through the 3-input cell passes one 2-input cell. Every cell
-that does not change is locked while the new ones are legalized, and only
-the nets whose pins changed are routed again. The layout is then timed
-with the updated Liberty on parasitics extracted with the raised rules,
-and repaired only where a path misses.
+Release 1.0 draws 135.5 mW at the workload (run S11). The workload is
+4,058 core cycles: 600 worst-case footprints back to back, one every six
+cycles with seven rows of each kind, and 192 line words, with 458 idle
+cycles. Power saved only in idle cycles is therefore small, and power
+saved in every walk cycle counts. Release 1.1 brings the workload's
+power to at most 110 mW with every other target of 1.0 held: the same
+ports, pin positions and pin order, the same die and a utilization of
+about 44%, the locked testbench passing unchanged, and the ports behaving
+cycle for cycle as in 1.0 on its twelve runs.
 
-The raised capacitance slows every signal wire below met4. On the close
-of run B18 the worst setup path at ss (setup's group slot into
-``expand_q``) falls from +0.639 to +0.495 ns, and the worst hold path at
-ff (the pre-check's ``u_1`` into a tap lane's radius) rises from +0.105 to
-+0.111 ns, because the data wire slows more than the clock's. No path
-misses, so the ECO adds no repair cells. The ECO's own sign-off holds it
-to the same limits with the updated Liberty and extraction rules, keeps
-the ports, pins, pin order, outline and clock tree of the frozen layout,
-and bounds the cells and nets that it changes.
+The figure is the sign-off command's ``power_mw`` over the whole workload
+run, at tt with extracted parasitics. Each SRAM counts the specification's
+5 mW plus what its Liberty gives at the simulated activity. All of the
+Liberty part is the internal power of the two clock pins: 13.8 pJ on every
+edge of ``clk0`` and of ``clk1``, selected or not, so a port clocked in
+every cycle draws 2.24 mW, busy or not. The 40 mW of the specification's
+share cannot be recovered.
+
+The levers, with their budgets from S11's per-instance power, are worked
+out in the power run record. In short:
+
+#. SRAM port clocks (about 21.8 mW). Each bank's port has its own clock
+   gate, enabled by the registered ``write_enable`` or ``read_enable``
+   that already drives the chip select. The enable path starts at a flop,
+   and the gate opens exactly the edge at which the macro samples its
+   select. Port 0 then runs in 192 of 32,464 port-cycles and port 1 in
+   25,200. ``clk0`` is on the macro's west edge, far from the band, so the
+   floorplan fixes the port-0 gates beside it (see Floorplan). In shift
+   the gates are open by ``scan_en``, as all others are.
+#. Register clock gating (about 3 mW). Registers that load once a
+   footprint or more seldom sit behind gates that share one enable over at
+   least eight flops: the pre-check's and the walker's footprint
+   registers, the staged settings and APB registers, the line writer and
+   the pixel FIFO. An idle flop on ``clk`` draws about 3.3 uW through its
+   clock pin and about 1 uW behind a closed gate. The bypass registers load
+   in every cycle and stay ungated.
+#. Repair and the clock tree. Placement and timing repair price the
+   workload's power, played from a dump of its ports, and give setup slack
+   beyond their target to it. The target stays above 0.37 ns at ss, the
+   3% of the period that is kept for later ECOs. The clock tree is built
+   again for the new sinks.
+#. Data is gated only where it cannot change a sum. An unused lane keeps
+   loading its zero weight, so that its product is zero in every column:
+   the adder trees add every lane without a mask, and a lane that held an
+   old weight would add a wrong tap.
+
+Every power enable is written so that holding it high changes no output.
+A gated register keeps its own load condition in its process, and the
+gate's enable is true whenever that condition is (it may be true more
+often). Holding a gate's enable at 1 then only adds loads that nothing
+uses, and the sign-off command's mutant proof replaces such a mutant
+instead of counting it as a survivor. The capture registers of the banks
+stay ungated: they load zero in every cycle in which their bank was not
+read, from the first edge after reset on, so a bank unread since power-up
+never gives X, and a gate there would save about 0.1 mW.
