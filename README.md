@@ -76,8 +76,9 @@ database, the hand-off views and reports of both layouts, and CI. There is
 no `signoff/pending`, since nothing is open. The ECO needed no change to
 the RTL or the testbench, so `eco/` holds no patch.
 
-RTL freeze is at commit fbcc9a5 (setup's registers from bit 0, after the
-RTL check's report), which follows 82a28a5 (clock gates on `scan_en`).
+RTL freeze of release 1.1 is at commit 625aa9e: the SRAM port gates
+(82c8816) and the register clock gating (625aa9e) are its only changes
+from release 1.0, whose RTL freeze was fbcc9a5.
 The outline is frozen at 9e27fa8 and is held by the specification's limit
 on die area.
 
