@@ -10,8 +10,9 @@ Every table here comes from a per-instance power table through
 ``scripts/power_breakdown.py``, which sorts instances into units by their
 hierarchical names (cells that the layout added go to clock tree, setup
 repair, hold repair, port buffers and so on by their names) and into four
-kinds: SRAM (each macro with the specification's 5 mW added), clock (clock
-buffers and gates), sequential (flip-flops and latches) and combinational.
+kinds: SRAM (each macro with the specification's 5 mW added), clock (the
+tree's cells and the clock gates; for a sign-off run, the command's own list
+of clock cells), sequential (flip-flops and latches) and combinational.
 The sign-off figures are the sign-off command's per-instance power at tt
 on the whole workload run (``power/instances.tsv`` of a run, with
 ``--only power`` for the lever runs). The flow's figures come from
@@ -28,27 +29,30 @@ Budget from S11
 Unit               Cells  SRAM (mW)  clock (mW)  sequential (mW)  combinational (mW)  Total (mW)
 =================  =====  =========  ==========  ===============  ==================  ==========
 line banks         551    75.99      0.00        1.32             0.27                77.58
-tap array          17511  0.00       0.04        11.42            8.97                20.43
-clock tree         567    0.00       6.06        0.00             6.40                12.46
-setup repair       3367   0.00       1.73        0.00             7.93                9.67
+tap array          17511  0.00       0.03        11.42            8.98                20.43
+clock tree         567    0.00       12.46       0.00             0.00                12.46
+setup repair       3367   0.00       0.00        0.00             9.67                9.67
 setup              8296   0.00       0.02        3.70             2.20                5.92
 precheck           5748   0.00       0.00        2.33             0.67                3.00
 normalizer         1689   0.00       0.01        0.61             1.19                1.81
 synthesis remap    3088   0.00       0.00        0.00             0.74                0.74
 pixel fifo         444    0.00       0.00        0.64             0.02                0.65
 bypass             120    0.00       0.00        0.64             0.00                0.64
-port buffers       338    0.00       0.09        0.00             0.54                0.63
+port buffers       338    0.00       0.00        0.00             0.63                0.63
 walker             387    0.00       0.00        0.44             0.04                0.48
 config cdc         306    0.00       0.00        0.42             0.00                0.42
 line writer        212    0.00       0.00        0.34             0.00                0.34
 apb regs           217    0.00       0.00        0.20             0.00                0.20
-other              998    0.00       0.16        0.01             0.45                0.62
+other              974    0.00       0.01        0.01             0.49                0.51
 -----------------  -----  ---------  ----------  ---------------  ------------------  ----------
-total              43815  75.99      8.03        22.06            29.41               135.49
+total              43815  75.99      12.53       22.06            24.91               135.49
 =================  =====  =========  ==========  ===============  ==================  ==========
 
 "other" gathers design repair, top-level glue, antenna diodes, hold
-repair and the reset synchronizers, each under 0.4 mW.
+repair, the setup unit's clock gate and the reset synchronizers, each
+under 0.4 mW. The clock kind is the sign-off's own list of clock cells:
+the tree's buffers and inverters and the clock gates. Repair also uses
+clkbuf and clkinv cells on data paths, and those count as combinational.
 
 The budget by lever, corrected from these figures:
 
@@ -76,11 +80,11 @@ Levers
 =====  ================================================  ===========  =====  =====  =====  =====  ======  =====
 run    change                                            measured by  SRAM   clock  seq.   comb.  total   saved
 =====  ================================================  ===========  =====  =====  =====  =====  ======  =====
-W0     release 1.0 ECO layout (S11)                      sign-off     75.99  8.03   22.06  29.41  135.49  --
-W1     SRAM port gates, native on the updated kit,       sign-off     54.20  6.71   22.11  30.99  114.01  21.48
+W0     release 1.0 ECO layout (S11)                      sign-off     75.99  12.53  22.06  24.91  135.49  --
+W1     SRAM port gates, native on the updated kit,       sign-off     54.20  13.56  22.11  24.14  114.01  21.48
        power priced in placement and repair (0d803ee)
-W2     register gating, twelve gates (625aa9e)           sign-off     54.20  6.65   19.29  26.19  106.32  7.69
-W3     pins placed from the committed order (04757f1)    flow, tree   54.21  6.62   19.44  28.53  108.80  --
+W2     register gating, twelve gates (625aa9e)           sign-off     54.20  11.48  19.29  21.35  106.32  7.69
+W3     pins placed from the committed order (04757f1)    flow, tree   54.21  12.88  19.44  22.27  108.80  --
 =====  ================================================  ===========  =====  =====  =====  =====  ======  =====
 
 Power in mW. "flow, tree" is the flow's report at the clock-tree stage,

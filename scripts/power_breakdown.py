@@ -46,17 +46,40 @@ def unit_of(instance):
     return "top level"
 
 
-def kind_of(cell):
+# Clock gates are clock cells wherever they stand. Buffers and inverters
+# count as clock cells only in the clock tree, because repair also uses
+# clkbuf and clkinv masters on data paths.
+CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)")
+
+
+def kind_of(instance, cell, unit, groups):
     if SRAM_CELL.match(cell):
         return "SRAM"
-    if CLOCK_CELL.match(cell):
+    if groups is not None:
+        return groups.get(instance, "combinational")
+    if CLOCK_GATE.match(cell) or (unit == "clock tree" and CLOCK_CELL.match(cell)):
+        return "clock"
+    if unit == "clock tree":
         return "clock"
     if SEQUENTIAL_CELL.match(cell):
         return "sequential"
     return "combinational"
 
 
-def read_table(path, macro_mw):
+def read_groups(path):
+    """Instance kinds from lines 'GROUP KIND NAME', as the sign-off's power check lists them."""
+    groups = {}
+    with open(path) as listing:
+        for line in listing:
+            fields = line.split()
+            if len(fields) == 3 and fields[0] == "GROUP":
+                groups[fields[2].replace("\\", "")] = fields[1]
+    if not groups:
+        sys.exit(f"FAIL: {path} lists no GROUP lines")
+    return groups
+
+
+def read_table(path, macro_mw, groups=None):
     power = collections.defaultdict(float)
     count = collections.Counter()
     with open(path) as table:
@@ -72,10 +95,11 @@ def read_table(path, macro_mw):
             if PHYSICAL_CELL.match(cell):
                 continue
             milliwatts = float(fields[5]) * 1e3
-            kind = kind_of(cell)
+            unit = unit_of(instance)
+            kind = kind_of(instance, cell, unit, groups)
             if kind == "SRAM":
                 milliwatts += macro_mw
-            key = (unit_of(instance), kind)
+            key = (unit, kind)
             power[key] += milliwatts
             count[key] += 1
     return power, count
@@ -110,9 +134,11 @@ def main():
                         help="fixed power that the specification adds for each SRAM (mW)")
     parser.add_argument("--title", default="Power by unit and kind")
     parser.add_argument("--csv", help="also write unit,kind,cells,mW rows here")
+    parser.add_argument("--groups", help="kinds by instance, as lines 'GROUP KIND NAME'")
     args = parser.parse_args()
 
-    power, count = read_table(args.table, args.macro_mw)
+    groups = read_groups(args.groups) if args.groups else None
+    power, count = read_table(args.table, args.macro_mw, groups)
     if not power:
         sys.exit(f"FAIL: {args.table} holds no instance")
     print(rst_table(power, count, args.title))
