@@ -14,7 +14,7 @@ set_placement_padding -masters $flow(tie_cell) -left 1 -right 1
 # keeps the builder from spending skew on paths, which would move the
 # registers of the port paths apart.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $flow(clock_max_skew)
+clock_tree_synthesis -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
 detailed_placement
 
 # Port budgets count from the mean arrival of each clock at its registers,

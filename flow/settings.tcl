@@ -130,6 +130,11 @@ set flow(place_setup_margin) 0.0
 
 # Clock tree
 set flow(clock_max_skew) 0.15
+# Slew aimed at the register clock pins at ss. The sign-off allows 150 ps
+# at tt, and tt reads 0.61 of ss on this tree, so 245 ps at ss; the largest
+# pin lands at about 0.88 of the aim, 220 ps. The stock aim of 163 ps
+# builds a tree with twice the buffers and 2.7 mW more power.
+set flow(clock_max_slew) 0.25
 set flow(min_clock_routing_layer) met3
 set flow(setup_margin) 0.4
 set flow(hold_margin) 0.10
