@@ -214,3 +214,396 @@ on both layouts: floorplan and utilization, pin order, supplies,
 equivalence of the placed netlist, the four-state reset and scan shift
 with the capture cycle, and no banned instance in the ECO netlist. The run
 took 90 minutes, most of it in the two DRC runs (39 and 40 minutes).
+
+Findings on release 1.0
+-----------------------
+
+Two notes of the release 1.0 sign-off (R1, a3c68b7) were left open: the
+registers whose equality with the RTL rests on random cycles in the
+command's ``rtl`` check, and the two survivors of the control mutant draw.
+Both were worked through on 1.0's own RTL and netlists, without changing
+the design, the testbench or the flow.
+
+Registers that rest on random cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rtl`` check of the frozen close proves 5159 of 5999 registers' next
+states and leaves 840 to 64 random runs of 20,000 cycles:
+
+.. code-block:: text
+
+   PASS  registers  5159 of 5999 registers' next states proved equal to the RTL
+   PASS  random     0 differences from the RTL in 64 random runs of 20000 cycles
+   note  not a full proof: 840 of 18588 compare points rest on 20000 random cycles
+         (u_normalizer.chroma_value[0], u_normalizer.chroma_value[1], ... and 837 more)
+
+The note names the normalizer first only because its list is sorted. The
+840 registers lie in four units, and every one of them is fed by a
+multiplier or by a comparison with a product:
+
+==========  =========  ==============================================================
+Unit        Registers  Cones
+==========  =========  ==============================================================
+normalizer  37         ``luma_value`` and ``chroma_value`` (20): stage 3, the 25-bit
+                       product sum times the 17-bit reciprocal plus 2^29, bits 39:30,
+                       the clamp to 1023 and black for a zero weight sum. Luma and
+                       chroma load the same result. ``reciprocal_2`` (17): stage 2,
+                       the table value less the top bits of slope times fraction
+                       (10 by 8 bits)
+tap array   392        each lane's sample-by-weight product (21 x 14), the adder
+                       trees' partial sums (65) and products (21), ``weight_4`` (12)
+setup       225        the radius seeds: ``expand_f``, ``expand_q``, ``term_a0`` and
+                       the products of the coefficients with the offsets
+pre-check   186        stage 1 half products (90), A'C' and B'^2 (46), fu / 3 (9),
+                       chroma shift (3), candidate rows (4), inside masks (34)
+==========  =========  ==============================================================
+
+The ECO's ``rtl`` check leaves 825 registers to random runs. Its netlist
+is the frozen synthesized netlist written in the updated kit's cells, and
+its list is the frozen list less 15 registers of the same units.
+
+The project's own equivalence check does not cover these registers one by
+one. It compares the placed netlist with the RTL with registers free, and
+its compare points are the 119 outputs, the 472 SRAM input pins and 21
+others. It proves all 612 and ends in a pass with a checked certificate
+(exit 0, 23 s in R1), so a register can only differ from the RTL in ways
+that never reach a port or an SRAM pin. It says nothing about each
+register's next state.
+
+To prove those, we ran the equivalence tool with registers paired one to
+one on 1.0's synthesized netlist (``build/malanga_ewa/1_synth.v``, the
+``synth`` input of R1) against 1.0's RTL, with ``scan_en`` held at 0.
+The registers column gives the registers paired against those of the
+RTL side:
+
+=============================================  ===========  ==============  ======  ====================
+Netlist                                        Registers    Compare points  Time    Verdict
+=============================================  ===========  ==============  ======  ====================
+whole netlist as written                       --           --              30 min  no answer (budget)
+normalizer cut                                 139 / 139    27              3 s     equal (exit 0)
+normalizer cut, one nand2 made a nor2          --           27              4 s     different (exit 1)
+tap array cut                                  2476 / 2476  52              8 s     equal (exit 0)
+whole netlist, 12 removed bits added back      6018 / 6034  621             46 s    equal (exit 0)
+the same, one nand2 made a nor2                --           --              94 s    no answer, differs
+ECO's netlist, 12 removed bits added back      6018 / 6034  621             46 s    equal (exit 0)
+=============================================  ===========  ==============  ======  ====================
+
+The whole netlist as written gets no answer because synthesis removed 28
+register bits as unread. Sixteen are bits 31:30 of the banks' read data,
+which hold no component (a word packs three 10-bit components in bits
+29:0). The other twelve are bits 3:0 of
+the pre-check's stage 1 half products ``low_a_1``, ``low_b_1`` and
+``low_c_1``. The RTL still adds them, but only into sum bits 3:0, which no
+later stage uses, so the strict mode finds compare points of the RTL that
+rest on registers without a partner and stops.
+
+The cuts take one unit's cells out of the flat netlist, with the
+inverters that sit between it and its neighbors, and name each input after
+the register that drives it. The normalizer cut has exactly the 49 input
+bits of ``ewa_normalizer``: the tap array's sum registers, the core reset
+and ``clk`` and ``scan_en``. The tap array cut is compared with a wrapper
+that builds ``seed_q``, ``seed_d`` and ``seed_k`` from setup's row
+registers as ``ewa_setup`` does. One nand2 on ``reciprocal_2[14:13]``
+turned into a nor2 was found at ``pixel_data[13]`` and ``pixel_data[14]``.
+
+For the whole netlist we added the twelve removed bits back as registers
+with the RTL's next state (four product bits of ``fp_a``, ``fp_b`` and
+``fp_c`` with the sharpness, from a synthesized 62-cell block) that
+nothing reads. Every register of the netlist is then paired and proved:
+6006 registers and clock gates, and the 12 added. The 16 read data bits
+stay unpaired on the RTL side, with nothing resting on them. The same
+netlist with the swapped gate found a register whose data differs but
+ended without an answer, so only the normalizer cut showed a proved
+difference.
+
+So every register's next state in release 1.0's synthesized netlist, the
+840 among them, is proved equal to the RTL, and so is every register of
+the ECO's netlist, the 825 among them. The sign-off command's ``equiv``
+check ties the routed netlist to the synthesized one register by register
+(5999 of 5999). The command's own note will stay, because its
+``rtl`` check does not use these proofs.
+
+Not covered: scan mode (``scan_en`` at 0 throughout), glitches on clocks
+and resets, which the whole-netlist runs leave out as the project's check
+does, and the setup and pre-check units alone, which have logic at the
+top level of the flat netlist and were proved only within the whole
+netlist. If the RTL stopped registering bits 3:0 of the half products, the
+project's check could pair registers on the netlist as synthesized.
+
+Control survivors 93 and 95
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both survivors sit in ``chroma_words_cr``, the word box of kind K = 1 over
+the chroma columns. It is the own chroma box of a Cr footprint out of
+turn, and at a Cb footprint it is stored as the chroma box of the Cr that
+follows. The box takes the ten candidate positions fu - 4 to fu + 5
+(columns 0 to 9), each with an offset: the word of the position less the
+center word, which rises with the column (for K = 1, -1 or -2 at column 0
+and 1 or 2 at column 9). ``high`` and ``low`` are the box's word limits
+around the center from ``BOX.WORDS`` and ``COLUMNS``. The low limit is
+never below -1 and the high limit never above 1.
+
+The box is not empty when some inside column has an offset at or below
+``high`` (``first_ok``, line 526), some inside column has one at or above
+``low`` (``last_ok``, line 529), and ``low <= high``. Only the nonempty
+flag reads ``first_ok`` and ``last_ok``. The first word, the last word and
+du0 come from the first and last inside columns and the limits.
+
+Mutant 93 holds ``inside_columns[0]`` at 1 in column 0's ``last_ok``
+term. If ``offset[0] >= low``, every inside column's offset is at least
+``low`` too, so ``last_ok`` already means "some column is inside". The
+fault changes ``last_ok`` only when no column is inside, and ``first_ok``
+is then 0. No box changes, whatever the registers hold. No column is
+inside only when the chroma column bound h2 is below 64, because the
+nearest candidate is at most half a sample away. The chroma shift keeps h2
+above 2^(20 + n) / A' > 512 (a search with the model's extent found 516 at
+least), so that case does not arise either.
+
+Mutant 95 holds ``offset[0] <= high`` at 1 in column 0's ``first_ok``
+term. It changes ``first_ok`` only when column 0 is inside and
+``offset[0] > high``, which needs ``high <= -2``. That is a center word two
+or more words right of ``COLUMNS.LAST``. The low limit is then above the
+high one, so the box is empty with the fault or without it. The fault
+hides only because stage 3 never writes a low limit below -1, and with
+``low = -3`` it would make boxes.
+
+``model/tests/test_precheck_mutants.py`` enumerates the pre-check's
+reachable inputs as ``test_precheck_columns.py`` does (remainder, every
+column pattern of every u fraction and extent, every pair of word limits)
+with both faults in the Cr box:
+
+=======================================  ========  ================  ============
+Fault                                    Patterns  first_ok/last_ok  Box differs
+                                                   differs
+=======================================  ========  ================  ============
+line 529, column 0 (mutant 93)           12,450    150               0
+line 526, column 0 (mutant 95)           12,450    600               0
+line 526, column 0, low -3 and high -2   12,450    1,200             1,200
+line 529, column 7                       12,450    1,245             114
+line 526, column 4                       12,450    5,100             180
+=======================================  ========  ================  ============
+
+The twelve locked runs never reach either change. We counted, in a copy of
+1.0's RTL with counters in the pre-check and the locked testbench in
+Verilator with the twelve runs' arguments (all passed), the cycles with a
+footprint in stage 4:
+
+=========================================  ======
+Condition, over 29,170 stage 4 cycles      Cycles
+=========================================  ======
+no chroma column inside (mutant 93)        0
+column 0 inside                            4,305
+high limit of K = 1 at -2 or below         108
+both together (mutant 95)                  0
+=========================================  ======
+
+Column 0 is inside only for wide footprints (workload, flat, settings,
+apb_reset), and the high limit reaches -2 only where ``COLUMNS`` ends left
+of the footprint (fields, settings).
+
+No test at the ports can catch either one. Mutant 93 changes no box for
+any register values, and mutant 95 none for the limits that stage 3 can
+write. A port test reaches mutant 95's changed ``first_ok``, though not
+its output: a Cr footprint out of turn, or a Cb footprint, whose chroma
+center word lies two words right of ``COLUMNS.LAST`` (``COLUMNS.LAST`` =
+10 and fu at 36, say) and whose chroma ellipse takes
+position fu - 4. Its chroma box is empty, and the pixel's chroma is black
+with the mutant and without it. Both survivors are equivalent mutants, and
+the next job that changes the testbench needs no test for them.
+
+Mutant survivors new in release 1.1
+-----------------------------------
+
+The general draw on the 1.1 RTL holds a fifth survivor, so it misses
+its bar by one (25 of 30). The testbench is locked for this release, so
+the miss stands in ``signoff/pending`` with the test that catches it, given
+below for the next change of the bench. The new survivor was drawn
+because slot 17 of the draw, ``stored_v_fraction[0]`` on the hold input of
+the pre-check's stored Cb box, is now set aside: behind its clock gate
+that input is reached only in scan shift. The four old general survivors
+keep 1.0's analysis (README, known weaknesses).
+
+The mutant check on the 1.1 RTL catches 25 of 30 mutants in the general
+draw and 17 of 20 in the control draw. Four general survivors are those of
+1.0 under new line numbers, and two of the control survivors are 1.0's Cr
+word box lines. Two survivors are new: general mutant 22 on a bit of the
+pre-check's column extent, and control mutant 97 on the flush term of the
+stage 1 load. Both are real gaps of the testbench, and each is caught by
+one short run.
+
+We checked this on a copy of the RTL that carries each fault behind a
+plusarg, built with the locked testbench in Verilator. Both faults pass
+all twelve runs there too, and fail the short runs given below. The
+model tests in ``model/tests/test_precheck_survivors.py`` hold the two
+footprints that change a pixel, with the pixels expected with and without
+the fault.
+
+General 22: ``c_fixed_3[12]`` stuck at 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 3 keeps C' shifted left by the leading zeros of Dq
+(``c_fixed_3``, 21 bits, with ``c_big`` set for anything larger), and
+stage 4 multiplies it by ``recip_3``. The bits of that product from
+16 - n up are the column extent h2 of "Rows and columns of the ellipse",
+with n = 0 for luma and the chroma shift for chroma. Bit 12 therefore
+weighs recip / 16 in the luma h2, 16 to 32 in units of 1/256 sample
+squared, and 2^n times that in the chroma h2. With the bit held at 0,
+h2 drops by that amount whenever the bit is set and ``c_big`` is clear.
+A candidate column whose square falls in the gap leaves the inside mask,
+and the box loses a word when that column was the first or the last
+inside one and alone in its word. h2 overestimates the exact extent by up
+to about 2%, so the gap reaches inside the ellipse only for columns at
+its very edge. The taps lost there weigh 1 in luma and at most 3 in
+chroma (among 300,000 random footprints with A and C up to 8). The pixel
+moves by a few codes at most, and only where the lost taps differ from
+the rest.
+The twelve runs hide it because most of their footprints are unit circles
+(A' = C' = 1024, so ``c_fixed_3`` = 2^17 with bit 12 clear), and the few
+boxes that change lie on flat fields:
+
+=============================================  =====
+footprints in the twelve runs                  5,594
+``c_fixed_3[12]`` set, ``c_big`` clear         326
+a column square in the gap (flat, settings)    41
+another luma or chroma box                     13
+of those, on a flat field                      12
+of those, an in-turn Cr (own box unused)       1
+another pixel                                  0
+=============================================  =====
+
+Test. ``SHARPNESS`` 0x40, ``BOX`` 7 rows and 3 words, ``LINE_WORDS`` 8,
+``COLUMNS.LAST`` 7, ``LINES.LAST`` 11. The field has 12 lines with luma
+1023 at samples 8 and 12 and 0 elsewhere, and Cb 1023 at chroma
+components 8 and 12 (Cb 4 and 6) and 0 elsewhere. One footprint, start of
+field and end of line: ``fp_u`` 640 (10.0), ``fp_v`` 264 (4.125),
+``fp_a`` = ``fp_c`` = 4064 (0.992, a circle of radius 2.008 samples, as a
+0.4% downscale gives), ``fp_b`` 0, Cb. Columns 8 and 12 have the square
+1024, inside the exact extent (1032), and h2 falls from 1035 to 1019:
+
+=====================  ===============  ==============  ======================
+                       luma words       chroma words    pixel
+=====================  ===============  ==============  ======================
+specified              2 to 4           2 to 4          Y 4, Cb 5 (0x01404)
+``c_fixed_3[12]`` = 0  3                3               Y 0, Cb 0
+=====================  ===============  ==============  ======================
+
+Control 97: ``!flush`` stuck at 1 in ``load_1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flush`` is ``accept || config_load``. It is high with ``fp_valid`` at
+every acceptance and at a configuration load while a footprint waits on
+the link (9 times in the twelve runs). Stage 1 then skips its load and
+clears ``valid_1``, so the footprint behind enters an empty pipeline.
+With the fault, stage 1 loads the footprint on the link again, and sets
+``valid_1``. A copy of the accepted footprint, or after a load one with
+products of the old sharpness, then runs one cycle ahead of the next
+footprint. It reaches stage 4 in the third cycle after the acceptance if
+``fp_valid`` stays high, and is overwritten a cycle later. This copy
+reaches the ports in three ways:
+
+* ``head_start_of_field`` is ``valid_1 && flags_1[0]``. In the cycle
+  after a start-of-field footprint is accepted, ``field_ready`` is already
+  low and the window is in the writer's field, so ``drop_lines`` rises for
+  one cycle. The writer drops the line it holds, or the one whose last
+  word it takes in that cycle, and the next line is written in its place.
+  From then on the window takes line y + 1 as line y.
+* ``fp_ready`` from the copy in stage 4. After an acceptance this is
+  masked, because ``setup_free`` is low for four cycles. After a load,
+  ``fp_ready`` can rise a cycle early on the rows that the footprint needs
+  under the old sharpness, and the footprint is then taken with its new
+  boxes, even if these need a line that is not yet in the window.
+* ``need_newer`` from the copy. After a paired Cr is accepted,
+  ``expected_cr`` is already 0, so the copy is taken on its own and asks
+  for its own chroma rows (24 of the 28 cases below). If these reach a
+  line that the pair did not need, the window takes it early.
+
+In the twelve runs every start-of-field footprint is accepted while the
+next line is still arriving, so the extra ``drop_lines`` never meets a
+held line or a line end. The early window moves only took lines that a
+later footprint needed (every run moves the window as often as without
+the fault), and the early acceptances found their rows present:
+
+================================================  =====  ==============
+event in the twelve runs, with the fault          count  seen at a port
+================================================  =====  ==============
+acceptances, stage 1 reloaded                     5,594  --
+copy reached stage 4                              5,218  --
+extra ``drop_lines`` after a start of field       47     --
+with a held line or a line end                    0      --
+``need_newer`` from the copy, field open          28     --
+of those, the window moved, for a line used next  13     ``ln_ready``
+``fp_ready`` from the copy after a load           6      ``fp_ready``
+of those, rows of the new boxes missing           0      --
+================================================  =====  ==============
+
+Test. The first case drops a line. ``LINE_WORDS`` 4, ``COLUMNS.LAST`` 3,
+``LINES.LAST`` 5, default ``SHARPNESS`` and ``BOX``. The field has 6 lines
+with flat luma 64 + 150 y on line y and chroma 512. The line source is
+released first and the footprint source 100 cycles later, so the writer
+holds line 0. All footprints are Cb with end of line and B = 0:
+
+=====  ====================  ===========  ==========================  ============================
+index  center, A = C         needs lines  specified                   with the fault
+=====  ====================  ===========  ==========================  ============================
+0      (5.0, -10.0), 1       none         black, start of field       black
+1      (5.0, 0.0), 1         0 to 2       Y 94, after 24 to 32 words  Y 244, after 34 words
+2      (5.0, 3.0), 4         1 to 5       Y 514                       watchdog, waits for a line 6
+=====  ====================  ===========  ==========================  ============================
+
+Footprint 2 lets the line source run to the end of the field. Without it
+the fault still ends the run, by the watchdog at footprint 1.
+
+A second case shows the early window, seen only by the admission check.
+``LINE_WORDS`` 4, ``COLUMNS.LAST`` 3, ``LINES.LAST`` 11, 12 lines with
+flat luma 64 + 70 y and chroma 100 + 70 y, both sources free from the
+start, and A = C = 2 (chroma shift 1) throughout. The footprints are a Cb
+at (5.0, 2.0) with start of field, its Cr at (6.0, 3.0), whose own chroma
+rows reach line 5 while the pair needs lines 0 to 4, a Cb at (7.0, 2.0)
+with end of line, and a Cb at (5.0, 8.0) with end of line. Footprint 2
+(the Cb at (7.0, 2.0)) must be accepted after 40 to 48 line words, and
+with the fault it is accepted after 50. The pixels are the same.
+
+Not checked: the early acceptance after a load was not turned into a run,
+because it needs the load to land while a footprint is held in stages 1
+to 4.
+
+Static drop: hand-off report against sign-off
+---------------------------------------------
+
+The hand-off drop report now draws the workload's power. Every cell takes
+its activity from the simulation of the final netlist, and each SRAM is
+counted at its Liberty power at that activity plus the specification's
+5 mW. The grid is fed at the met5 pin shapes of each supply (84 on VDD,
+87 on VSS), and the vias take the kit's resistance per cut. Sign-off uses
+the same sources and layer and via resistances, at the same corner
+(typical, 1.80 V). On the frozen close of release 1.0 the two agree at the
+standard cells but not at the SRAMs:
+
+=====  ===========================  ===============  ========
+Net    Worst drop                   Hand-off report  Sign-off
+=====  ===========================  ===============  ========
+VDD    at the standard cells        1.34 mV          1.45 mV
+VDD    at the SRAM supply pins      5.71 mV          1.41 mV
+VSS    at the standard cells        0.93 mV          0.93 mV
+VSS    at the SRAM supply pins      5.46 mV          1.65 mV
+=====  ===========================  ===============  ========
+
+Two differences remain. The first is power: 134.6 mW against 134.1 mW,
+because the flow's own extraction gives 3.7% more wire capacitance
+(390.9 against 377.0 pF) and so spreads the power a little differently.
+The worst VDD cells, setup buffers at the west edge, draw slightly less in
+the flow's extraction. With the sign-off's power for every instance, the
+layout tool gives 1.46 mV (VDD) and 0.93 mV (VSS) at the cells, within
+0.01 mV of sign-off.
+
+The second difference is in the layout tool's grid solver, and it is all
+of the gap at the SRAMs. With the sign-off's powers, sources and
+resistances on the same layout, the layout tool still gives 5.71 mV at
+the SRAM pins, while OpenROAD's analyzer, which sign-off uses, gives
+1.41 mV. The layout tool's figure grows by 0.6 mV for every milliwatt
+that an SRAM draws. It behaves as if each macro's 5.3 mA entered its met4
+ring at one point, while OpenROAD's figure is that of a current spread
+along the ring under the six met5 straps. The report therefore lists the cells and the
+SRAMs apart. The cell figures are the ones to compare with sign-off. The
+SRAM figures are an upper bound and stay below 0.32% of the supply, well
+inside the 2% limit.
