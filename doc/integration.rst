@@ -12,13 +12,8 @@ specification ("Malanga-EWA specification and plan").
 Views
 =====
 
-Two view sets are handed over. The frozen close is the layout signed off
-on the original kit. The ECO is the same layout after the foundry's kit
-update: its banned cells are replaced and it is signed off against the
-updated Liberty and the raised wire capacitance. The chip should take the
-ECO set. ``make handoff`` writes both, the frozen close to
-``build/malanga_ewa/final`` and the ECO to ``build/malanga_ewa_eco/final``,
-with the same file names:
+Release 1.1 hands over one view set, laid out afresh on the foundry's
+updated kit. ``make handoff`` writes it to ``build/malanga_ewa/final``:
 
 =================================  ============================================
 file                               content
@@ -26,30 +21,31 @@ file                               content
 ``malanga_ewa.gds``                layout, with the kit's cells and the SRAMs
 ``malanga_ewa.lef``                abstract, pins and obstructions
 ``malanga_ewa_<corner>.lib``       timing view at ss_100C_1v60, tt_025C_1v80
-                                   and ff_n40C_1v95, each written alone
+                                   and ff_n40C_1v95, each written alone, from
+                                   the updated kit's Liberty
 ``malanga_ewa.v``                  final netlist
 ``malanga_ewa_<corner>.spef``      parasitics at the slow, typical and fast
-                                   corners
+                                   corners, with the raised capacitance
 ``malanga_ewa_func.sdc``,          constraints of each mode, with the port
 ``malanga_ewa_shift.sdc``          budgets resolved against the clock tree
 ``malanga_ewa.sdc``                the functional constraints of the views
-``malanga_ewa.pins``               pin order by edge, for the neighbors (also
-                                   committed as ``doc/malanga_ewa.pins``)
+``malanga_ewa.pins``               pin order by edge, for the neighbors (equal
+                                   to the committed ``doc/malanga_ewa.pins``)
 ``reports/``                       setup and hold in both modes at ss and ff,
                                    power and static drop at tt
 =================================  ============================================
 
-The ECO set differs from the frozen one only where the update reaches.
-Its Liberty and SPEF come from the updated kit (the banned cells are gone
-and li1 to met3 carry 10% more capacitance), 21 xor3 and xnor3 cells are
-each split into two 2-input cells and one delay cell is swapped for an
-allowed one, and 112 nets are routed again. Ports, pin shapes, pin order,
-outline and the clock tree are those of the frozen close. The pin order
-file is the same, and the LEF differs only in the antenna areas of one
-input pin, whose net was routed again, so a floorplan made for one serves
-the other. The drop in ``reports/`` is the flow's own estimate with the
-timer's default activity (about twice the sign-off workload's power) and
-each SRAM at 5 mW. The signed-off figure is the sign-off command's.
+The drop in ``reports/`` is computed at the workload's activity, from a
+simulation of the final netlist, with each SRAM at its Liberty power plus
+the specification's 5 mW and the grid fed at every met5 pin shape, as the
+sign-off feeds it. It gives the cells and the SRAMs apart. The cell figure
+agrees with the sign-off's. The SRAM figure reads about four times the
+sign-off's, because the layout tool's solver feeds each macro as at one
+point of its ring, and is an upper bound. The signed-off figure is the
+sign-off command's.
+
+Release 1.0's views (the frozen close and its ECO) are built from tag
+``release-1.0`` (commit a3c68b7) with ``make handoff`` there.
 
 The constraints of both modes are in ``constraints/``: the functional mode
 is ``clocks_func``, ``case_func``, ``environment``, ``ports_func`` and
@@ -114,7 +110,33 @@ their functional enables.
 Power and IR drop
 =================
 
-Each SRAM is counted as 5 mW. The static drop inside the block is
+Each SRAM is counted at its Liberty power at the workload's activity plus
+the specification's 5 mW. The static drop inside the block is
 reported at sign-off against the specification's 2% of each rail. That
 limit is the block's own share. The chip's grid adds its drop to the
 block's at the met5 pins, so the chip must budget its own share on top.
+
+Changes from release 1.0
+========================
+
+Nothing changes at the interface. The ports, their names, pin positions,
+layers and order (``doc/malanga_ewa.pins``), the die and the outline, the
+port budgets, the clocks and modes, the registers and the behaviour at
+the ports are those of release 1.0. On the twelve testbench runs the ports
+are equal to 1.0's cycle for cycle, which the project's port-trace
+comparison checks in CI. A floorplan made for 1.0 serves 1.1.
+
+Inside, each SRAM port now takes its clock through a clock gate that opens
+only in the cycles in which the port is selected, and twelve gates hold
+the registers that load once a footprint or more seldom. In scan shift
+every gate is open by ``scan_en``, as before. The gated SRAM clocks are
+balanced with the rest of the tree: every bank clock pin arrives within
+the spread of the other flops at ss and ff. The clock tree was built
+again and aims at a slower edge, within the sign-off's clock-slew limit.
+
+The layout is new, on the updated kit: no banned cell, the raised wire
+capacitance in every view, and 44.7% utilization. The workload's power
+falls from 135.5 mW (1.0's ECO layout) to the figure in the README, and
+the static drop falls with it. The timing views differ from 1.0's in
+their arcs and latencies, so the chip's timing must be run again with the
+1.1 views.

@@ -5,8 +5,9 @@ Each row is a layout or sign-off run that decided something. Setup is at
 ss_100C_1v60 with maximum RC and hold at ff_n40C_1v95 with minimum RC, both
 with 5% OCV (10% on the SRAMs) and 0.37 / 0.05 ns uncertainty. Slack in
 ns; "flow" figures are the flow's own reports, "sign-off" figures the
-sign-off command's. Overflow is in global-route edges over capacity, DRC
-in router markers. Area is placed standard cells and utilization (cells,
+sign-off command's. Overflow is in global-route edges short of tracks
+(from W1 on, a few edges exceed the capacity kept back for the detailed
+router while tracks remain free), DRC in router markers. Area is placed standard cells and utilization (cells,
 taps and macros over the core). The records beside this file give the
 cause and the fix.
 
@@ -41,6 +42,11 @@ S10   whole sign-off, clean checkout of 9859cb3: stopped in DRC (memory)        
 S10b  whole sign-off alone, clean checkout of 978072b: PASS, recorded           sign-off       0.861   0      0.095  --        0    43,863 / 44.4  ``signoff.rst``
 S11   ECO sign-off, updated kit, clean checkout of 3555b34: PASS                sign-off       0.731   0      0.099  --        0    43,884 / 44.4  ``signoff.rst``
 R1    release 1.0, --release on both, a3c68b7: PASS (figures of the ECO)        sign-off       0.731   0      0.099  --        0    43,884 / 44.4  ``signoff.rst``
+W1    1.1: SRAM port gates, updated kit native, power priced: 114.01 mW         final          0.311   0      0.057  0         0    43,625 / 44.4  ``power.rst``
+W2    1.1: register gating, twelve gates: 106.32 mW at sign-off                 final          0.294   0      0.096  0         0    44,871 / 44.6  ``power.rst``
+W3    1.1: pins from the committed order                                        final          0.511   0      0.114  0         0    46,346 / 44.9  ``power.rst``
+W4    1.1: clock tree aimed at 250 ps at the pins                               final          0.478   0      0.095  0         0    44,790 / 44.7  ``power.rst``
+S12   1.1 whole sign-off, --record, clean checkout of 4c3feb0: OPEN             sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

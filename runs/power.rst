@@ -85,28 +85,33 @@ W1     SRAM port gates, native on the updated kit,       sign-off     54.20  13.
        power priced in placement and repair (0d803ee)
 W2     register gating, twelve gates (625aa9e)           sign-off     54.20  11.48  19.29  21.35  106.32  7.69
 W3     pins placed from the committed order (04757f1)    flow, tree   54.21  12.88  19.44  22.27  108.80  --
+W4     clock tree aimed at 250 ps at the pins (4c3feb0)  flow, tree   54.21  10.17  19.49  22.20  106.07  2.73
+S12    W4 signed off, clean checkout of 4c3feb0          sign-off     54.20  9.63   19.52  22.63  105.98  29.51
 =====  ================================================  ===========  =====  =====  =====  =====  ======  =====
 
 Power in mW. "flow, tree" is the flow's report at the clock-tree stage,
-which read 1.5 mW above the sign-off on W2 (107.83 against 106.32).
+which read 1.5 mW above the sign-off on W2 (107.83 against 106.32) and
+0.1 mW above it on W4 (106.07 against S12's 105.98). S12's saving is
+counted from W0: 29.51 mW, 21.8%.
 
 By unit (total mW, the units that changed):
 
-=================  ======  ======  ======
-unit               W0      W1      W2
-=================  ======  ======  ======
-line banks         77.58   55.72   55.72
-tap array          20.43   20.68   20.21
-clock tree         12.46   13.43   11.31
-setup repair       9.67    9.73    7.46
-precheck           3.00    3.04    1.72
-pixel fifo         0.65    0.65    0.18
-walker             0.48    0.47    0.27
-config cdc         0.42    0.42    0.08
-line writer        0.34    0.34    0.06
-apb regs           0.20    0.20    0.07
-synthesis remap    0.74    0.16    0.28
-=================  ======  ======  ======
+=================  ======  ======  ======  ======
+unit               W0      W1      W2      S12
+=================  ======  ======  ======  ======
+line banks         77.58   55.72   55.72   55.75
+tap array          20.43   20.68   20.21   21.13
+clock tree         12.46   13.43   11.31   9.45
+setup repair       9.67    9.73    7.46    7.57
+setup              5.92    5.89    5.86    6.04
+precheck           3.00    3.04    1.72    1.76
+pixel fifo         0.65    0.65    0.18    0.18
+walker             0.48    0.47    0.27    0.27
+config cdc         0.42    0.42    0.08    0.08
+line writer        0.34    0.34    0.06    0.06
+apb regs           0.20    0.20    0.07    0.07
+synthesis remap    0.74    0.16    0.28    0.58
+=================  ======  ======  ======  ======
 
 The port gates saved 21.79 mW in the banks, as budgeted. The tree grew by
 0.97 mW in W1: sixteen new gated branches, and the two western banks'
@@ -130,6 +135,29 @@ estimate 108.80 mW against 107.83 for W2 at the same stage), mostly in the
 clock tree (+1.4 mW) and setup repair (+0.8 mW), and 1,475 cells more at
 the final stage, because ports and the logic that they serve were placed
 together before.
+
+The tree (W4). The tree builder aims at a slew from the libraries, 163 ps
+at ss, and built 792 buffers and 131 mm of wire for the 5,838 sinks of
+``clk``, with leaves of at most 64 pins and a latency of 4.0 ns. The
+sign-off's bar on clock-pin slew is 150 ps at tt, and on this tree tt
+reads 0.61 of ss at the same pin (131 against 215 ps at the worst pin of
+W3), so about 245 ps at ss. Three aims were built from the same placement
+and judged at the clock-tree stage:
+
+========  =======  ==========  =======  ================  =========  ==========
+aim (ps)  buffers  wire (mm)   latency  worst pin, ss     tree (mW)  total (mW)
+========  =======  ==========  =======  ================  =========  ==========
+163       792      130.8       4.0 ns   162 ps            12.69      108.80
+200       670      129.0       4.1 ns   200 ps            11.51      107.63
+250       422      121.8       3.6 ns   220 ps            9.99       106.07
+300       385      119.0       3.3 ns   259 ps            9.69       105.81
+========  =======  ==========  =======  ================  =========  ==========
+
+The aim of 300 ps puts 259 ps at a pin, about 158 ps at tt, over the bar.
+The aim of 250 ps is kept: its worst pin is about 134 ps at tt, it saves
+2.7 mW, and setup at the tree stage is unchanged (0.559 against 0.554 ns).
+The flops' own clock-pin power did not rise measurably with the slower
+edges (sequential 19.44 against 19.49 mW).
 
 Tries that saved little or nothing:
 

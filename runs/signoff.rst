@@ -215,6 +215,56 @@ equivalence of the placed netlist, the four-state reset and scan shift
 with the capture cycle, and no banned instance in the ECO netlist. The run
 took 90 minutes, most of it in the two DRC runs (39 and 40 minutes).
 
+S12: release 1.1 recorded
+-------------------------
+
+S12 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+4c3feb0, the first whole sign-off of release 1.1: synthesis and layout on
+the updated kit, the hand-off views and reports, every check of the
+command with the updated Liberty and extraction rules at all three
+corners, then the project's own checks. It took 62 minutes, 47 of them in
+DRC.
+
+.. code-block:: text
+
+   PASS  corners      17 of 17 items passed
+           note: ss_100C_1v60 takes the project's own build/kit_update/sky130_fd_sc_hd__ss_100C_1v60.lib,
+                 build/kit_update/rules.openrcx.sky130A.max.calibre as given
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 822 of 18604 compare points rest on 20000 random cycles
+                 (u_normalizer.chroma_value[0], u_normalizer.chroma_value[1], u_normalizer.chroma_value[2] and 819 more)
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN malanga_ewa (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures: power 105.98 mW at the workload (the goal is at most 110), setup
+slack +0.730 ns at ss and hold slack +0.094 ns at ff, clock-pin slew
+138 ps at tt (the bar is 150), static drop 0.068% (1.22 mV), utilization
+44.7% of the placed and routed layout, die 6.696 mm2, 39,363 synthesized
+cells as the command counts them, 44,790 placed. Coverage is 100% of the
+lines and 96.2% of the branches: the twelve branches not taken are the
+hold sides of gated registers, which only shift reaches.
+
+The one open item is the general mutant draw, 25 of 30 against the bar of
+26. Its fifth survivor and the test that catches it are below. The
+control draw catches 17 of 20. The project's own checks passed: floorplan
+and utilization, the pin order against ``doc/malanga_ewa.pins`` and its
+failing case, supplies, equivalence of the placed netlist (31 s), the
+four-state reset, scan shift through all nine chains with the capture
+cycle, no banned instance in the synthesized and final netlists, and the
+port traces of all twelve runs equal to release 1.0's.
+
+The ``rtl`` check leaves 822 compare points to random cycles, in the same
+four units as in release 1.0 (below): registers fed by multipliers in the
+normalizer, tap array, setup and pre-check.
+
 Findings on release 1.0
 -----------------------
 

@@ -6,115 +6,140 @@ center and three ellipse coefficients), reads the source samples under the
 ellipse from eight line banks, weights each by a Gaussian of its elliptical
 radius and divides by the weight sum. It is one flat block, `malanga_ewa`,
 on sky130hd at 81 MHz, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
-banks and 37,889 synthesized cells, and it delivers one 4:2:2 pixel every
+banks and 39,363 synthesized cells, and it delivers one 4:2:2 pixel every
 six cycles (13.5 Mpixel/s).
 
 ![Routed layout: met2 to met4 and the SRAM outlines](doc/layout.png)
 
-The picture shows the frozen close of run B18 (commit 4f482f8, the layout
-that S10b signs off), with the routing layers met2 to met4 and the SRAMs,
-drawn by `make layout-picture`. The ECO layout differs from it by 42 cells
-added, 21 removed and 112 nets routed again.
+The picture shows the release 1.1 layout of run S12 (commit 4c3feb0), with
+the routing layers met2 to met4 and the SRAMs, drawn by
+`make layout-picture`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a3c68b7. It holds two layouts of the block:
+Release 1.1 recovers power with the interface of release 1.0. Each SRAM
+port is clocked only in the cycles in which it is selected, twelve clock
+gates hold the registers that load once a footprint or more seldom, and
+the clock tree is built again with a slower edge. The layout is new and
+native on the foundry's updated kit (no banned cell, 10% more wire
+capacitance on li1 to met3). Ports, pin positions and order, die and
+utilization are those of 1.0, and on the twelve testbench runs the ports
+behave as in 1.0 cycle for cycle. The workload draws 105.98 mW, against
+135.49 mW for 1.0 on the updated kit ([runs/power.rst](runs/power.rst)).
 
-- the frozen close, signed off on the original kit (S10b), and
-- the ECO, the same layout after the foundry's late kit update (mux4_1,
-  xor3, xnor3 and dlygate4sd1_1 banned, wire capacitance on li1 to met3
-  raised by 10%), signed off against the updated kit (S11).
+Release 1.1 is **not signed off**. The whole sign-off on a clean checkout
+of 4c3feb0 (run S12, recorded with `--record`) ends in `SIGNOFF OPEN`: 28
+checks pass and the general mutant draw catches 25 of 30, one short of
+its bar. The testbench is locked for this release, so the fifth survivor
+(pre-check line 407, `c_fixed_3[12]` stuck at 0) cannot get its test now;
+it stands in `signoff/pending`, and the test that catches it is written
+down in [runs/signoff.rst](runs/signoff.rst) for the next change of the
+bench. Every other target of 1.0 is held and the power goal is met.
 
-Both sign-off configurations were recorded with `--record` (S10b, S11) in
-`runs/signoff.csv`. Then `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of a3c68b7 (run R1) rebuilt both layouts and passed
-`signoff run --release` on both, with every figure within its record, and
-the project's own checks passed on both layouts. The chip should take the
-ECO's views ([integration notes](doc/integration.rst)).
+Release 1.0 (commit a3c68b7, tag `release-1.0`) stays buildable: check
+out the tag and run `make` there, which builds its frozen close, the ECO
+of the kit update on it and both view sets, and `make signoff` there signs
+off both. The head of `main` builds and signs off release 1.1 alone.
 
 Power and IR drop count each SRAM at what its typical Liberty gives at the
-workload's activity (4.50 mW) plus the specification's 5 mW, which the
-sign-off command adds to every instance, so 76.0 mW of the total is in the
-eight SRAMs and the drop is computed at that total
-([runs/signoff.rst](runs/signoff.rst)).
+workload's activity plus the specification's 5 mW, which the sign-off
+command adds to every instance. In 1.1 the eight SRAMs take 54.2 mW of the
+total, 40 mW of it the specification's share.
 
 ## Targets and results
 
 Timing is signed off at ss_100C_1v60 with maximum RC and ff_n40C_1v95 with
 minimum RC, with 5% OCV and 10% on the SRAMs, whose views are typical only,
-so SRAM paths and power are estimates. The ECO is timed with the updated
-Liberty and the raised extraction rules. Each figure names its run; the
-runs are in [runs/](runs/README.rst).
+so SRAM paths and power are estimates. Both columns are timed with the
+updated Liberty and the raised extraction rules. Each figure names its
+run; the runs are in [runs/](runs/README.rst).
 
-| target | specification | frozen close (S10b, commit 978072b) | ECO on the updated kit (S11, commit 3555b34) |
+| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | release 1.1 (S12, commit 4c3feb0) |
 |---|---|---|---|
-| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.861 ns (S10b) | setup slack +0.731 ns (S11) |
-| hold | at ff as well, 50 ps uncertainty | hold slack +0.095 ns (S10b) | hold slack +0.099 ns (S11) |
-| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S10b) | the same (S11) |
-| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S10b) | met (S11) |
-| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S10b, bench `workload`) | 6.000 (S11) |
-| latency | at most 24 cycles | 23 cycles (S10b) | 23 cycles (S11) |
-| bypass latency | exactly 2 cycles | 2 cycles (S10b) | 2 cycles (S11) |
-| utilization | 44% | 44.4% (S10b) | 44.4% (S11) |
-| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 | core 3164.3 x 1977.4 um (1.60:1), die 3184.6 x 2102.6 um, 6.696 mm2 (S10b) | unchanged (S11, frozen) |
-| pin edges | fp north; ln, bypass_in west; px, bypass_out east; APB, clocks, scan south | as specified (floorplan check); pin order in `doc/malanga_ewa.pins` | unchanged (S11, frozen; pin order check) |
-| layers | signals li1 to met4, grid met4 and met5 | as specified (S10b, routing) | as specified (S11) |
-| static IR drop | within 2% per rail, SRAMs at 5 mW | 0.080% on VDD, 0.091% on VSS (S10b) | 0.087% on VDD, 0.091% on VSS (S11) |
-| power | (no target) | 134.1 mW, 76.0 mW of it in the SRAMs (S10b) | 135.5 mW, 76.0 mW of it in the SRAMs (S11) |
-| size | about 38,000 cells (ROWS 6 to 8) | 37,889 synthesized at ROWS 7 (B18; 33,705 at 6 and 41,167 at 8 in the trial synthesis) | the same netlist, its 22 banned cells replaced (S11) |
-| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S10b) | clean (S11) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S10b) | the same (S11) |
-| kit update | no banned instance; every target at +10% wire capacitance | 22 banned instances (not judged) | 0 banned instances; every target met (S11) |
-| size of the ECO | an ECO, not a new layout | -- | 42 cells added, 21 removed, none moved, 112 nets rerouted, within 52, 21, 10 and 128 (S11) |
+| power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) |
+| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) |
+| setup margin kept for later ECOs | at least 0.37 ns at ss (release 1.1) | -- | +0.730 ns (S12) |
+| hold | at ff as well, 50 ps uncertainty | hold slack +0.099 ns (S11) | hold slack +0.094 ns (S12) |
+| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S11) | the same (S12) |
+| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S11) | met (S12) |
+| clock-pin slew | at most 150 ps at tt | 100 ps (S11) | 138 ps (S12) |
+| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S11, bench `workload`) | 6.000 (S12) |
+| latency | at most 24 cycles | 23 cycles (S11) | 23 cycles (S12) |
+| bypass latency | exactly 2 cycles | 2 cycles (S11) | 2 cycles (S12) |
+| ports | as release 1.0, cycle for cycle on the twelve runs | -- | equal on all twelve runs (port-trace check, S12) |
+| utilization | about 44% | 44.4% (S11) | 44.7% (S12) |
+| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 | die 3184.6 x 2102.6 um, 6.696 mm2 (S11) | the same die and core (S12) |
+| pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) |
+| layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) |
+| static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) |
+| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 |
+| kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) |
+| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 12 runs pass; 100% of lines, 96.2% of branches; **25 of 30** (bar 26) and 17 of 20 mutants (S12, open) |
 
 ## Status
 
-Closed: the specification, reference model, full RTL at `ROWS` = 7, the
-self-checking testbench, the review table, the flow from synthesis to GDS,
-the ECO of the kit update as scripted stages on the frozen routed
-database, the hand-off views and reports of both layouts, and CI. There is
-no `signoff/pending`, since nothing is open. The ECO needed no change to
-the RTL or the testbench, so `eco/` holds no patch.
+Closed: the specification with its release 1.1 section, the review table
+with findings P1 to P5, the RTL changes of 1.1 (RTL freeze at commit
+625aa9e: the SRAM port gates of 82c8816 and the register gating of
+625aa9e), the port-trace comparison with 1.0, the flow on the updated kit
+with pins from the committed order and the port-0 gates placed beside
+their pins, the power budget and each lever's measured saving
+([runs/power.rst](runs/power.rst)), the hand-off views and reports, and CI.
+The outline is the frozen one of 1.0 (commit 9e27fa8), held by the
+specification's limit on die area.
 
-RTL freeze of release 1.1 is at commit 625aa9e: the SRAM port gates
-(82c8816) and the register clock gating (625aa9e) are its only changes
-from release 1.0, whose RTL freeze was fbcc9a5.
-The outline is frozen at 9e27fa8 and is held by the specification's limit
-on die area.
+Open: the general mutant draw (25 of 30, `signoff/pending`), until the
+testbench may change again.
 
 The requirements plan nine SRAMs. The trial synthesis set `ROWS`, the rows
 walked in parallel, to 7 by the plan's own rule (the count nearest 38,000),
 so the block has eight banks and a 7-line window, which serves rotations
 of about 0.24 degrees at 1:1 instead of 0.3.
 
+Findings on release 1.0, worked through on its own RTL and netlists
+([runs/signoff.rst](runs/signoff.rst)):
+
+- The RTL check of 1.0 left 840 of 18,588 compare points (825 in the ECO's
+  run) to 20,000 random cycles: registers fed by multipliers in the
+  normalizer (37, `luma_value`, `chroma_value`, `reciprocal_2`), the tap
+  array (392), setup (225) and the pre-check (186). Paired register by
+  register, with the twelve unread bits that synthesis removed added back,
+  the project's equivalence tool proves every register of 1.0's
+  synthesized netlist and of the ECO's netlist equal to the RTL
+  ([tools/logs/normalizer_equivalence.txt](tools/logs/normalizer_equivalence.txt)).
+  In 1.1 the same check leaves 822 of 18,604 points to random cycles, in
+  the same four units.
+- The two control survivors of 1.0 (pre-check lines 526 and 529) change no
+  Cr word box for any input that the pre-check can reach; the model test
+  `model/tests/test_precheck_mutants.py` enumerates every pattern. No test
+  at the ports can catch them.
+- The hand-off drop report now uses the workload's activity and the
+  sign-off's supplies. At the cells it agrees with the sign-off within
+  0.11 mV. At the SRAMs it reads about four times high, because the
+  layout tool's solver feeds each macro as at one point of its ring; it
+  lists cells and SRAMs apart. On 1.1 it gives 0.235% worst on VDD, the
+  sign-off 0.068%.
+
 Known weaknesses:
 
-- The general mutant draw passes with no margin (26 of 30), and the
-  control draw catches 18 of 20. Of the general survivors, two in the
-  pre-check (lines 495 and 501) change only how the outermost columns are
-  taken, and an enumeration of every reachable column pattern in the model
-  tests (`model/tests/test_precheck_columns.py`) finds no footprint that
-  shows them. In the walker, line 184 only adds the read of a bank whose
-  lane weights are zero, and line 253 lets `fp_ready` rise a cycle earlier
-  at a field start, a cycle that the specification leaves free. The two
-  control survivors, pre-check lines 526 and 529 in the Cr word box, have
-  not been analyzed and stand as open weaknesses of the testbench.
+- Mutants: of the five general survivors, four are 1.0's. Two in the
+  pre-check (now lines 551 and 557) change only how the outermost columns
+  are taken, and an enumeration of every reachable column pattern
+  (`model/tests/test_precheck_columns.py`) finds no footprint that shows
+  them. In the walker, line 193 only adds the read of a bank whose lane
+  weights are zero, and line 263 lets `fp_ready` rise a cycle earlier at a
+  field start, a cycle that the specification leaves free. The fifth and
+  the new control survivor 97 (`!flush` at 1 in the pre-check's stage-1
+  load) are real gaps of the locked bench; each is caught by a short run
+  written down in [runs/signoff.rst](runs/signoff.rst).
+- Branch coverage is 96.2%: the twelve branches not taken are the hold
+  sides of gated registers, which only scan shift reaches.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
   only the sign-off command finds ([runs/antenna.rst](runs/antenna.rst)).
 - The IR drop is computed with the block's met5 straps as ideal supplies,
   because the chip's grid continues over them; the chip's own drop adds.
-  The drop in the hand-off reports is the flow's own estimate at the
-  timer's default activity (0.65 to 0.88%), not the signed-off figure. It
-  is seven to ten times the sign-off command's, and the doubled power
-  explains only part of that; the rest has not been traced.
-- The ECO's equivalence check compares the ECO layout with the frozen
-  synthesized netlist as written in the updated kit's cells
-  (`eco/map_banned.py` turns its one xnor3_1 into an xor2 and an xnor2),
-  because the updated Liberty cannot read a banned cell. The RTL check
-  compares the ECO layout with the RTL itself.
-- The ECO's rule for mux4_1 and its antenna repair loop have not run on
-  this design, which has no mux4_1 and whose ECO left no antenna
-  violation.
+- SRAM timing and power rest on the macro's typical view only.
 
 ## Building and testing
 
@@ -123,21 +148,24 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow through detailed placement with its
-supply check, the floorplan check, equivalence of the placed netlist with
-the RTL, the kit update with its check and the banned-cell count, the
-sign-off command's early check on the placed design, and the project's
-four-state reset and scan shift simulations. Each of the project's own
-checks is also run on a bad input and must fail there. It took 12
-minutes on a fresh clone with an empty HOME.
+coverage and mutant checks, the port-trace comparison with release 1.0,
+the flow through detailed placement with its supply check, the floorplan
+check, equivalence of the placed netlist with the RTL, the kit update with
+its check and the banned-cell count, the sign-off command's early check on
+the placed design, and the project's four-state reset and scan shift
+simulations. Each of the project's own checks is also run on a bad input
+and must fail there.
 
 | target | result |
 |---|---|
-| `make` | synthesis to GDS, the ECO, and the hand-off views and reports of both layouts (`make handoff`) |
-| `make synth` ... `make place` ... `make final` | one stage each of the frozen close, from the checkpoint of the one before |
-| `make eco-kit`, `make eco` | the updated kit, and the ECO stages on the frozen routed database |
+| `make` | synthesis to GDS on the updated kit, and the hand-off views and reports (`make handoff`) |
+| `make synth` ... `make place` ... `make final` | one stage each, from the checkpoint of the one before |
+| `make kit-update` | the updated kit, written from the installed one and checked |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
-| `make signoff` | everything from a clean checkout: the frozen close and its sign-off, then the ECO and its sign-off, each followed by the project's own checks |
+| `make check-port-trace` | the ports of the twelve runs against release 1.0's, cycle for cycle |
+| `make power-report POWER_STAGE=8_clock_tree` | power of a saved stage at the workload, by unit and kind |
+| `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
+| `make signoff` | everything from a clean checkout: the layout, its sign-off, then the project's own checks |
 
 A stage is redone when the content of its inputs changes. `build/` may be
 a link to a scratch disk.
@@ -151,13 +179,13 @@ and equivalence tools named in [tools/README.rst](tools/README.rst).
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan,
-  clocking and the kit update's ECO
+  clocking, the kit update and release 1.1's power recovery
 - [doc/interface.rst](doc/interface.rst): ports, registers, and what happens
   where requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   what covers each
 - [doc/integration.rst](doc/integration.rst): notes for chip integration,
-  and the two view sets
+  the views, and what changed from release 1.0
 - [doc/malanga_ewa.pins](doc/malanga_ewa.pins): the pin order, for the
   neighbors
 - [runs/](runs/README.rst): the table of layout and sign-off runs and a
