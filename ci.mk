@@ -18,12 +18,14 @@ SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 # Every step runs in its own make, in the build folder CI_DIR. The sign-off
 # command's function checks take the longest and need none of the layout,
 # so they run beside the other steps, which go in order until the first
-# failure. The count waits for both.
+# failure. The count waits for both. The updated kit, which both read, is
+# written first.
 CI_FUNCTION_THREADS ?= 7
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/summary.txt
+	@$(MAKE) --no-print-directory kit-update
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-function BUILD_DIR=$(CI_DIR) THREADS=$(CI_FUNCTION_THREADS) \
 	  > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
@@ -64,7 +66,8 @@ ci-model:
 	python3 model/tests/run_all.py
 
 # Design description, testbench, coverage and mutants on the RTL
-ci-function:
+# The sign-off configuration's corners read the updated kit
+ci-function: kit-update
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-function
 
 # Layout through detailed placement, with its supplies
