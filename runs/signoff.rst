@@ -263,7 +263,12 @@ port traces of all twelve runs equal to release 1.0's.
 
 The ``rtl`` check leaves 822 compare points to random cycles, in the same
 four units as in release 1.0 (below): registers fed by multipliers in the
-normalizer, tap array, setup and pre-check.
+normalizer, tap array, setup and pre-check. Paired register by register,
+with the twelve removed bits added back as for 1.0, the equivalence tool
+proves every register and gate latch of 1.1's synthesized netlist, 6,046
+of them over 705 compare points, in 505 to 604 s. A wall budget of 1,500 s
+ran out first, so the proof needs more than the project's own check gets
+(``tools/logs/normalizer_equivalence.txt``).
 
 Findings on release 1.0
 -----------------------

@@ -109,7 +109,9 @@ Findings on release 1.0, worked through on its own RTL and netlists
   synthesized netlist and of the ECO's netlist equal to the RTL
   ([tools/logs/normalizer_equivalence.txt](tools/logs/normalizer_equivalence.txt)).
   In 1.1 the same check leaves 822 of 18,604 points to random cycles, in
-  the same four units.
+  the same four units, and the tool proves every register of 1.1's
+  synthesized netlist the same way (6,046 paired, 705 compare points, in
+  505 to 604 s; a budget of 1,500 s ran out before the end).
 - The two control survivors of 1.0 (pre-check lines 526 and 529) change no
   Cr word box for any input that the pre-check can reach; the model test
   `model/tests/test_precheck_mutants.py` enumerates every pattern. No test
