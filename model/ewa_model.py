@@ -228,8 +228,8 @@ def box_rows(ellipse, settings, shift):
     return tuple(y for y in range(first, last + 1) if (16 * y - ellipse.v16) ** 2 <= h2)
 
 
-def box_words(ellipse, settings, shift, kind):
-    h2 = extent(ellipse.c, ellipse.dq, shift)
+def box_words(ellipse, settings, shift, kind, column_extent=extent):
+    h2 = column_extent(ellipse.c, ellipse.dq, shift)
     fu = ellipse.u16 >> 4
     inside = [x for x in range(fu - 4, fu + 6) if (16 * x - ellipse.u16) ** 2 <= h2]
     if not inside:

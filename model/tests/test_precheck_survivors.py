@@ -7,24 +7,26 @@ from helpers import send_field
 
 import ewa_model as ewa
 
+plain_box_words = ewa.box_words
+
 LARGEST_SQUARE = 80 * 80
 
 
 # Column extent of stages 3 and 4 of ewa_precheck.sv, transcribed
 
 def column_extent(c, dq, shift, stuck_low=()):
-    """h2 of the columns, or None where c_big takes every column.
+    """h2 of the columns, or the model's largest extent where c_big takes every column.
 
     stuck_low lists bits of c_fixed_3 held at 0.
     """
     if dq <= 0:
-        return None
+        return ewa.EXTENT_MAX
     length = dq.bit_length()
     mant = dq >> (length - 7) if length >= 7 else dq << (7 - length)
     recip = ewa.EXTENT_RECIP[mant - 64]
     wide = c << (30 - length)
     if wide >> 21:
-        return None
+        return ewa.EXTENT_MAX
     fixed = wide
     for bit in stuck_low:
         fixed &= ~(1 << bit)
@@ -33,20 +35,9 @@ def column_extent(c, dq, shift, stuck_low=()):
 
 def box_words_with(stuck_low):
     def box_words(ellipse, settings, shift, kind):
-        extent = column_extent(ellipse.c, ellipse.dq, shift, stuck_low)
-        fu = ellipse.u16 >> 4
-        inside = [x for x in range(fu - 4, fu + 6)
-                  if extent is None or (16 * x - ellipse.u16) ** 2 <= extent]
-        if not inside:
-            return ()
-        center_word = (fu + kind) // 3
-        first = max((inside[0] + kind) // 3,
-                    center_word - (settings.box_words - 1) // 2,
-                    settings.col_first)
-        last = min((inside[-1] + kind) // 3,
-                   center_word + settings.box_words // 2,
-                   settings.col_last)
-        return tuple(range(first, last + 1))
+        def stuck_extent(c, dq, shift):
+            return column_extent(c, dq, shift, stuck_low)
+        return plain_box_words(ellipse, settings, shift, kind, stuck_extent)
     return box_words
 
 
