@@ -47,6 +47,7 @@ W2    1.1: register gating, twelve gates: 106.32 mW at sign-off                 
 W3    1.1: pins from the committed order                                        final          0.511   0      0.114  0         0    46,346 / 44.9  ``power.rst``
 W4    1.1: clock tree aimed at 250 ps at the pins                               final          0.478   0      0.095  0         0    44,790 / 44.7  ``power.rst``
 S12   1.1 whole sign-off, --record, clean checkout of 4c3feb0: OPEN             sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+R2    release 1.1, --release, 15e2b1d: FAIL on mutants alone, record 18/18      sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

@@ -270,6 +270,29 @@ of them over 705 compare points, in 505 to 604 s. A wall budget of 1,500 s
 ran out first, so the proof needs more than the project's own check gets
 (``tools/logs/normalizer_equivalence.txt``).
 
+R2: release 1.1
+---------------
+
+R2 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+15e2b1d (tag ``release-1.1``), which holds S12's record. The layout came
+out with S12's figures to the last digit (power 105.98 mW, setup +0.730
+ns, hold +0.094 ns), and every figure lies within its record. Under the
+release bars nothing may be open, so the pending mutant draw fails:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  goals        7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL malanga_ewa (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed after it: floorplan and utilization, pin
+order and its failing case, supplies, equivalence of the placed netlist
+(27 s), four-state reset, scan shift with the capture cycle, no banned
+instance, and port traces equal to release 1.0's on all twelve runs. The
+run took 62 minutes, 46 of them in DRC.
+
 Findings on release 1.0
 -----------------------
 

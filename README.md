@@ -27,10 +27,14 @@ utilization are those of 1.0, and on the twelve testbench runs the ports
 behave as in 1.0 cycle for cycle. The workload draws 105.98 mW, against
 135.49 mW for 1.0 on the updated kit ([runs/power.rst](runs/power.rst)).
 
-Release 1.1 is **not signed off**. The whole sign-off on a clean checkout
-of 4c3feb0 (run S12, recorded with `--record`) ends in `SIGNOFF OPEN`: 28
-checks pass and the general mutant draw catches 25 of 30, one short of
-its bar. The testbench is locked for this release, so the fifth survivor
+Release 1.1 is commit 15e2b1d (tag `release-1.1`), and it is **not
+signed off**. The whole sign-off on a clean checkout of 4c3feb0 (run S12,
+recorded with `--record`) ends in `SIGNOFF OPEN`: 28 checks pass and the
+general mutant draw catches 25 of 30, one short of its bar. Then
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 15e2b1d
+(run R2) rebuilt the layout with the same figures, and every release bar
+passed but that one (29 passed, record 18 of 18), so it ends in
+`SIGNOFF FAIL` on mutants alone; the project's own checks passed. The testbench is locked for this release, so the fifth survivor
 (pre-check line 407, `c_fixed_3[12]` stuck at 0) cannot get its test now;
 it stands in `signoff/pending`, and the test that catches it is written
 down in [runs/signoff.rst](runs/signoff.rst) for the next change of the
