@@ -1,6 +1,11 @@
 Kit update ECO
 ==============
 
+This record belongs to release 1.0. Its ECO stages, the ``eco/`` scripts
+and the ECO's sign-off configuration are kept at tag ``release-1.0``
+(commit a3c68b7); release 1.1 reads the kit update natively.
+
+
 The foundry's update bans ``sky130_fd_sc_hd__mux4_1``, the xor3 and xnor3
 cells at every drive and ``sky130_fd_sc_hd__dlygate4sd1_1``, and raises
 the unit wire capacitance of li1 to met3 by 10%. ``make eco-kit`` writes
