@@ -34,7 +34,8 @@ general mutant draw catches 25 of 30, one short of its bar. Then
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 15e2b1d
 (run R2) rebuilt the layout with the same figures, and every release bar
 passed but that one (29 passed, record 18 of 18), so it ends in
-`SIGNOFF FAIL` on mutants alone; the project's own checks passed. The testbench is locked for this release, so the fifth survivor
+`SIGNOFF FAIL` on mutants alone; the project's own checks passed.
+The testbench is locked for this release, so the fifth survivor
 (pre-check line 407, `c_fixed_3[12]` stuck at 0) cannot get its test now;
 it stands in `signoff/pending`, and the test that catches it is written
 down in [runs/signoff.rst](runs/signoff.rst) for the next change of the
