@@ -492,29 +492,54 @@ the next job that changes the testbench needs no test for them.
 Mutant survivors new in release 1.1
 -----------------------------------
 
-The general draw on the 1.1 RTL holds a fifth survivor, so it misses
-its bar by one (25 of 30). The testbench is locked for this release, so
-the miss stands in ``signoff/pending`` with the test that catches it, given
-below for the next change of the bench. The new survivor was drawn
+The general draw on the 1.1 RTL holds a fifth survivor, so the twelve
+locked runs miss its bar by one (25 of 30). The new survivor was drawn
 because slot 17 of the draw, ``stored_v_fraction[0]`` on the hold input of
 the pre-check's stored Cb box, is now set aside: behind its clock gate
 that input is reached only in scan shift. The four old general survivors
 keep 1.0's analysis (README, known weaknesses).
 
 The mutant check on the 1.1 RTL catches 25 of 30 mutants in the general
-draw and 17 of 20 in the control draw. Four general survivors are those of
-1.0 under new line numbers, and two of the control survivors are 1.0's Cr
-word box lines. Two survivors are new: general mutant 22 on a bit of the
-pre-check's column extent, and control mutant 97 on the flush term of the
-stage 1 load. Both are real gaps of the testbench, and each is caught by
-one short run.
+draw and 17 of 20 in the control draw with the twelve runs. Four general
+survivors are those of 1.0 under new line numbers, and two of the control
+survivors are 1.0's Cr word box lines. Two survivors are new: general
+mutant 22 on a bit of the pre-check's column extent, and control mutant
+97 on the flush term of the stage 1 load. Both are real gaps of the
+twelve runs, and each is caught by one short run.
 
-We checked this on a copy of the RTL that carries each fault behind a
-plusarg, built with the locked testbench in Verilator. Both faults pass
-all twelve runs there too, and fail the short runs given below. The
-model tests in ``model/tests/test_precheck_survivors.py`` hold the two
-footprints that change a pixel, with the pixels expected with and without
-the fault.
+The specification locks the testbench, its data and its twelve runs for
+this release, so these short runs are three further runs of the same
+testbench with data of their own (tests/extra_cases, from
+``tests/gen_cases.py``), which the locked testbench reads with
+``+cases=tests/extra_cases``. The sign-off configuration runs them as an
+extra bench. The sign-off command counts an extra bench in both mutant
+draws, but not under ``--release``, where the design's own bench alone
+binds:
+
+===============  ==========================  ============================================
+run              catches                     failure with the fault
+===============  ==========================  ============================================
+column_extent    general 22                  pixel 0x00000, 0x01404 expected
+line_drop        control 97                  footprint 1 accepted after 34 line words
+                                             (24 to 32 expected), then the watchdog
+early_window     control 97                  footprint 2 accepted after 50 line words
+                                             (40 to 48 expected)
+===============  ==========================  ============================================
+
+Each run passes on the RTL, in Verilator and in the simulator, and fails
+on a copy of the RTL with its fault (``make bench-extra`` and
+``make bench-extra-sim``). The word counts are Verilator's. The simulator
+orders the testbench's word count and its admission check differently
+within the clock edge and reads 33 and 49, still outside the bounds. In
+``early_window`` that margin is one word, and the run without the fault
+sits on its bound (48). The model tests in
+``model/tests/test_precheck_survivors.py`` hold the two footprints that
+change a pixel, with the pixels expected with and without the fault.
+
+With the extra bench the mutant check catches 26 of 30 in the general draw
+and 18 of 20 in the control draw (``--only`` on ced7cb6's sources,
+``mutants`` 614 s). Its notes give 83.3% and 85.0% for the design's own
+bench alone.
 
 General 22: ``c_fixed_3[12]`` stuck at 0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,14 +574,15 @@ of those, an in-turn Cr (own box unused)       1
 another pixel                                  0
 =============================================  =====
 
-Test. ``SHARPNESS`` 0x40, ``BOX`` 7 rows and 3 words, ``LINE_WORDS`` 8,
-``COLUMNS.LAST`` 7, ``LINES.LAST`` 11. The field has 12 lines with luma
-1023 at samples 8 and 12 and 0 elsewhere, and Cb 1023 at chroma
-components 8 and 12 (Cb 4 and 6) and 0 elsewhere. One footprint, start of
-field and end of line: ``fp_u`` 640 (10.0), ``fp_v`` 264 (4.125),
-``fp_a`` = ``fp_c`` = 4064 (0.992, a circle of radius 2.008 samples, as a
-0.4% downscale gives), ``fp_b`` 0, Cb. Columns 8 and 12 have the square
-1024, inside the exact extent (1032), and h2 falls from 1035 to 1019:
+Test (run ``column_extent``). ``SHARPNESS`` 0x40, ``BOX`` 7 rows and 3
+words, ``LINE_WORDS`` 8, ``COLUMNS.LAST`` 7, ``LINES.LAST`` 11. The field
+has 12 lines with luma 1023 at samples 8 and 12 and 0 elsewhere, and Cb
+1023 at chroma components 8 and 12 (Cb 4 and 6) and 0 elsewhere. One
+footprint, start of field and end of line: ``fp_u`` 640 (10.0), ``fp_v``
+264 (4.125), ``fp_a`` = ``fp_c`` = 4064 (0.992, a circle of radius 2.008
+samples, as a 0.4% downscale gives), ``fp_b`` 0, Cb. Columns 8 and 12 have
+the square 1024, inside the exact extent (1032), and h2 falls from 1035 to
+1019:
 
 =====================  ===============  ==============  ======================
                        luma words       chroma words    pixel
@@ -614,11 +640,12 @@ of those, the window moved, for a line used next  13     ``ln_ready``
 of those, rows of the new boxes missing           0      --
 ================================================  =====  ==============
 
-Test. The first case drops a line. ``LINE_WORDS`` 4, ``COLUMNS.LAST`` 3,
-``LINES.LAST`` 5, default ``SHARPNESS`` and ``BOX``. The field has 6 lines
-with flat luma 64 + 150 y on line y and chroma 512. The line source is
-released first and the footprint source 100 cycles later, so the writer
-holds line 0. All footprints are Cb with end of line and B = 0:
+Test (run ``line_drop``). The first case drops a line. ``LINE_WORDS`` 4,
+``COLUMNS.LAST`` 3, ``LINES.LAST`` 5, default ``SHARPNESS`` and ``BOX``.
+The field has 6 lines with flat luma 64 + 150 y on line y and chroma 512.
+The line source is released first and the footprint source 100 cycles
+later, so the writer holds line 0. All footprints are Cb with end of line
+and B = 0:
 
 =====  ====================  ===========  ==========================  ============================
 index  center, A = C         needs lines  specified                   with the fault
@@ -631,7 +658,8 @@ index  center, A = C         needs lines  specified                   with the f
 Footprint 2 lets the line source run to the end of the field. Without it
 the fault still ends the run, by the watchdog at footprint 1.
 
-A second case shows the early window, seen only by the admission check.
+A second case (run ``early_window``) shows the early window, seen only by
+the admission check.
 ``LINE_WORDS`` 4, ``COLUMNS.LAST`` 3, ``LINES.LAST`` 11, 12 lines with
 flat luma 64 + 70 y and chroma 100 + 70 y, both sources free from the
 start, and A = C = 2 (chroma shift 1) throughout. The footprints are a Cb
