@@ -48,6 +48,8 @@ W3    1.1: pins from the committed order                                        
 W4    1.1: clock tree aimed at 250 ps at the pins                               final          0.478   0      0.095  0         0    44,790 / 44.7  ``power.rst``
 S12   1.1 whole sign-off, --record, clean checkout of 4c3feb0: OPEN             sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 R2    release 1.1, --release, 15e2b1d: FAIL on mutants alone, record 18/18      sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+S13   1.1 with three extra bench runs, --record, ced7cb6: PASS                  sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+R3    1.1, --release, bab8ed6: FAIL on mutants alone (extra runs uncounted)     sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

@@ -293,6 +293,64 @@ order and its failing case, supplies, equivalence of the placed netlist
 instance, and port traces equal to release 1.0's on all twelve runs. The
 run took 62 minutes, 46 of them in DRC.
 
+S13: release 1.1 with the extra runs
+------------------------------------
+
+S13 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+ced7cb6, which adds the three extra runs of the testbench (below, under
+"Mutant survivors new in release 1.1") as an extra bench and takes the
+mutant row out of ``signoff/pending``. The design, flow and record are
+those of S12, and the layout came out with S12's figures to the last
+digit, so the record did not change:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 65 s
+   PASS  mutants      2 of 2 items passed, 871 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   PASS  lvs          10 of 10 items passed, 1159 s
+   PASS  drc          3 of 3 items passed, 2146 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS malanga_ewa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The general draw catches 26 of 30 (bar 26) and the control draw 18 of 20,
+with the survivors of 1.0 left: walker lines 193 and 263 and pre-check
+lines 551 and 557 in the general draw, and the Cr word box lines 582 and
+585 (1.0's 526 and 529) in the control draw. The project's own checks
+passed: floorplan and utilization (44.7%), the pin order and its failing
+case, supplies, equivalence of the placed netlist (24 s), the four-state
+reset, scan shift through the nine chains with the capture cycle, no
+banned instance in the synthesized and final netlists, and the port traces
+of all twelve runs equal to release 1.0's. The run took 43 minutes.
+
+R3: release bars with the extra runs
+------------------------------------
+
+R3 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+bab8ed6, which holds S13's configuration and the unchanged record. The
+layout came out with S12's figures again, and every figure lies within
+its record. Under ``--release`` the command counts the design's own bench
+alone, so the three extra runs pass but catch nothing there, and the
+general draw falls back to 25 of 30:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 16 s
+   FAIL  mutants      1 of 2 items passed, 878 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 2492 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL malanga_ewa (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed after it, as in S13 (equivalence of the
+placed netlist in 28 s). The run took 48 minutes. Release 1.1 therefore
+cannot pass the release bars while the specification locks the testbench
+and its twelve runs: the mutant that the fifth slot draws is caught only
+by a run that the locked testbench does not have.
+
 Findings on release 1.0
 -----------------------
 

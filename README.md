@@ -28,18 +28,27 @@ behave as in 1.0 cycle for cycle. The workload draws 105.98 mW, against
 135.49 mW for 1.0 on the updated kit ([runs/power.rst](runs/power.rst)).
 
 Release 1.1 is commit 15e2b1d (tag `release-1.1`), and it is **not
-signed off**. The whole sign-off on a clean checkout of 4c3feb0 (run S12,
-recorded with `--record`) ends in `SIGNOFF OPEN`: 28 checks pass and the
-general mutant draw catches 25 of 30, one short of its bar. Then
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 15e2b1d
-(run R2) rebuilt the layout with the same figures, and every release bar
-passed but that one (29 passed, record 18 of 18), so it ends in
-`SIGNOFF FAIL` on mutants alone; the project's own checks passed.
-The testbench is locked for this release, so the fifth survivor
-(pre-check line 407, `c_fixed_3[12]` stuck at 0) cannot get its test now;
-it stands in `signoff/pending`, and the test that catches it is written
-down in [runs/signoff.rst](runs/signoff.rst) for the next change of the
-bench. Every other target of 1.0 is held and the power goal is met.
+signed off under the release bars**. The whole sign-off on a clean
+checkout of 4c3feb0 (run S12, recorded with `--record`) ended in
+`SIGNOFF OPEN`: 28 checks passed and the general mutant draw caught 25 of
+30, one short of its bar. Then `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of 15e2b1d (run R2) rebuilt the layout with the same
+figures and failed on that draw alone (29 passed, record 18 of 18).
+
+The specification locks the testbench, its data and its twelve runs for
+this release. The two survivors that are new in 1.1 (pre-check line 407,
+`c_fixed_3[12]` stuck at 0, and control mutant 97, `!flush` at 1 in the
+pre-check's stage-1 load) are caught by three further runs of the same
+testbench with data of their own (`tests/extra_cases`), which the
+sign-off configuration runs as an extra bench. With them the whole
+sign-off on a clean checkout of ced7cb6 (run S13, `--record`) ends in
+`SIGNOFF PASS`: 29 passed, 26 of 30 general and 18 of 20 control mutants,
+every figure equal to S12's. The sign-off command counts an extra bench
+everywhere but under `--release`, where the twelve locked runs alone
+bind, so `--release` on a clean checkout of bab8ed6 (run R3) still ends
+in `SIGNOFF FAIL` on the general mutant draw alone. That bar waits for the
+next change of the testbench, which can take the three runs in. Every
+other target of 1.0 is held and the power goal is met.
 
 Release 1.0 (commit a3c68b7, tag `release-1.0`) stays buildable: check
 out the tag and run `make` there, which builds its frozen close, the ECO
@@ -80,7 +89,7 @@ run; the runs are in [runs/](runs/README.rst).
 | size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 |
 | kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) |
 | DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 12 runs pass; 100% of lines, 96.2% of branches; **25 of 30** (bar 26) and 17 of 20 mutants (S12, open) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 12 runs and 3 extra runs pass; 100% of lines, 96.2% of branches; 26 of 30 and 18 of 20 mutants with the extra runs (S13, ced7cb6); **25 of 30** (bar 26) and 17 of 20 with the twelve locked runs, which alone bind at a release (S12, R2, R3) |
 
 ## Status
 
@@ -90,12 +99,16 @@ with findings P1 to P5, the RTL changes of 1.1 (RTL freeze at commit
 625aa9e), the port-trace comparison with 1.0, the flow on the updated kit
 with pins from the committed order and the port-0 gates placed beside
 their pins, the power budget and each lever's measured saving
-([runs/power.rst](runs/power.rst)), the hand-off views and reports, and CI.
+([runs/power.rst](runs/power.rst)), the hand-off views and reports, the
+extra runs for the two survivors new in 1.1, the whole sign-off outside a
+release (S13, `SIGNOFF PASS`), and CI.
 The outline is the frozen one of 1.0 (commit 9e27fa8), held by the
 specification's limit on die area.
 
-Open: the general mutant draw (25 of 30, `signoff/pending`), until the
-testbench may change again.
+Open: the release bar of the general mutant draw. The twelve locked runs
+catch 25 of 30 mutants, and the three extra runs that catch the fifth
+count only outside a release (R3). It waits for the next change of the
+testbench.
 
 The requirements plan nine SRAMs. The trial synthesis set `ROWS`, the rows
 walked in parallel, to 7 by the plan's own rule (the count nearest 38,000),
@@ -130,16 +143,16 @@ Findings on release 1.0, worked through on its own RTL and netlists
 
 Known weaknesses:
 
-- Mutants: of the five general survivors, four are 1.0's. Two in the
+- Mutants: the four general survivors left are 1.0's. Two in the
   pre-check (now lines 551 and 557) change only how the outermost columns
   are taken, and an enumeration of every reachable column pattern
   (`model/tests/test_precheck_columns.py`) finds no footprint that shows
   them. In the walker, line 193 only adds the read of a bank whose lane
   weights are zero, and line 263 lets `fp_ready` rise a cycle earlier at a
-  field start, a cycle that the specification leaves free. The fifth and
-  the new control survivor 97 (`!flush` at 1 in the pre-check's stage-1
-  load) are real gaps of the locked bench; each is caught by a short run
-  written down in [runs/signoff.rst](runs/signoff.rst).
+  field start, a cycle that the specification leaves free. The two
+  survivors new in 1.1 are real gaps of the twelve locked runs, caught
+  only by the extra runs ([runs/signoff.rst](runs/signoff.rst)). In the
+  simulator, `early_window` catches its fault by one line word.
 - Branch coverage is 96.2%: the twelve branches not taken are the hold
   sides of gated registers, which only scan shift reaches.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
@@ -170,6 +183,7 @@ passed its 10 steps in 14 minutes.
 | `make synth` ... `make place` ... `make final` | one stage each, from the checkpoint of the one before |
 | `make kit-update` | the updated kit, written from the installed one and checked |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
+| `make bench-extra`, `make bench-extra-sim` | the three extra runs, from `tests/extra_cases` |
 | `make check-port-trace` | the ports of the twelve runs against release 1.0's, cycle for cycle |
 | `make power-report POWER_STAGE=8_clock_tree` | power of a saved stage at the workload, by unit and kind |
 | `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
