@@ -174,8 +174,8 @@ check, equivalence of the placed netlist with the RTL, the kit update with
 its check and the banned-cell count, the sign-off command's early check on
 the placed design, and the project's four-state reset and scan shift
 simulations. Each of the project's own checks is also run on a bad input
-and must fail there. On a fresh clone of 15e2b1d with an empty HOME it
-passed its 10 steps in 14 minutes.
+and must fail there. On a fresh clone of a0314dc with an empty HOME it
+passed its 10 steps in 13 minutes.
 
 | target | result |
 |---|---|
