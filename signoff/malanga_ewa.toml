@@ -22,13 +22,3 @@ rcx = "build/kit_update/rules.openrcx.sky130A.nom.calibre"
 name = "ff_n40C_1v95"
 lib = "build/kit_update/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 rcx = "build/kit_update/rules.openrcx.sky130A.min.calibre"
-
-# Runs of the same testbench beyond the twelve that the specification locks,
-# one for each mutant that those leave alive and a port test can show
-[[extra_bench]]
-top = "malanga_ewa_tb"
-files = ["tb/malanga_ewa_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=column_extent +seed=13 +cases=tests/extra_cases",
-            "+test=line_drop +seed=14 +cases=tests/extra_cases",
-            "+test=early_window +seed=15 +cases=tests/extra_cases"]

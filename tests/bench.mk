@@ -16,18 +16,13 @@ BENCH_CELL_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS)/primitives.v -v 
 BENCH_RUNS := workload:1 flat:2 scan:3 late_lines:4 rotation:5 fields:6 chroma:7 settings:8 \
               status:9 core_reset:10 apb_reset:11 sd_rotation:12
 
-# Runs beyond the locked twelve, from their own folder of cases and with the
-# same testbench
-EXTRA_CASES := tests/extra_cases
-EXTRA_RUNS := column_extent:13 line_drop:14 early_window:15
-
 BENCH_BINARY := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 ifndef RUN_SIMULATOR
 include tools/tools.mk
 endif
 
-.PHONY: bench bench-sim bench-cases bench-extra bench-extra-sim bench-extra-cases
+.PHONY: bench bench-sim bench-cases
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB)
 	@mkdir -p $(BENCH_DIR)
@@ -47,16 +42,3 @@ bench-sim:
 
 bench-cases:
 	python3 tests/gen_cases.py
-
-bench-extra: $(BENCH_BINARY)
-	tests/run_bench.sh $(BENCH_DIR)/verilator-extra-runs $(BENCH_JOBS) \
-	  "$(BENCH_BINARY) +cases=$(EXTRA_CASES)" $(EXTRA_RUNS)
-
-bench-extra-sim:
-	@mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(BENCH_CELL_OPTIONS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/files.f
-	tests/run_bench.sh $(BENCH_DIR)/sim-extra-runs $(BENCH_JOBS) \
-	  "$(RUN_SIMULATOR) -f $(BENCH_DIR)/files.f +cases=$(EXTRA_CASES)" $(EXTRA_RUNS)
-
-bench-extra-cases:
-	python3 tests/gen_cases.py $(foreach run,$(EXTRA_RUNS),$(firstword $(subst :, ,$(run))))

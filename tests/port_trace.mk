@@ -1,7 +1,7 @@
 # Port traces of the working tree's RTL against those of the release, on every testbench run
 
 PORT_TRACE_DIR ?= build/port_trace
-# Release 1.0, tag release-1.0, by its commit so that a clone without tags serves too
+# Release 1.0, by its commit, so that a clone without tags serves
 PORT_TRACE_RELEASE ?= a3c68b7
 PORT_TRACE_JOBS ?= $(BENCH_JOBS)
 PORT_TRACE_REFERENCE := $(PORT_TRACE_DIR)/$(PORT_TRACE_RELEASE)
