@@ -273,8 +273,9 @@ power of release 1.0's layouts.
        output: each gated register keeps its own load condition, and the
        sign-off command's proof replaces such a mutant.
      - the mutants check of the 1.1 sign-off (S12), with each survivor
-       analysed in its run record, and with the three extra runs that catch
-       the two new survivors (S13)
+       analysed in its run record; the two new survivors are caught by the
+       scenarios that release 1.1.1 adds to the ``chroma`` and
+       ``sd_rotation`` runs, so the twelve runs alone catch 26 of 30
    * - P5
      - Release 1.1 plan: ``clk0`` faces a macro channel under a soft
        blockage or the core's west edge, so the placer puts every port-0

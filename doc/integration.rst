@@ -9,6 +9,31 @@ and the mixer. Ports, registers and their behaviour are in the interface
 specification ("Malanga-EWA interface"), and the arithmetic in the
 specification ("Malanga-EWA specification and plan").
 
+Releases
+========
+
+Each release is named by its commit; a clone needs no tags. An older
+release is built at its commit: ``git checkout a3c68b7``, then ``make``,
+builds release 1.0.
+
+=======  ============================  ========================================
+release  commit                        what it holds
+=======  ============================  ========================================
+1.0      a3c68b7                       the frozen close and the ECO of the kit
+                                       update on it, two view sets; signed off
+                                       under the release bars (run R1)
+1.1      15e2b1d                       power recovery with a new layout on the
+                                       updated kit; signed off outside the
+                                       release bars only, and failed at a
+                                       release on the general mutant draw alone
+                                       (runs S12, R2)
+1.1.1    the commit that the README's  1.1's RTL, flow, layout and views, with
+         table of releases names       the testbench runs extended
+=======  ============================  ========================================
+
+The views of 1.1 and 1.1.1 are the same layout. The runs that sign each
+release off are in the README and the run records.
+
 Views
 =====
 
@@ -44,8 +69,8 @@ sign-off's, because the layout tool's solver feeds each macro as at one
 point of its ring, and is an upper bound. The signed-off figure is the
 sign-off command's.
 
-Release 1.0's views (the frozen close and its ECO) are built from tag
-``release-1.0`` (commit a3c68b7) with ``make handoff`` there.
+Release 1.0's views (the frozen close and its ECO) are built at its
+commit: ``git checkout a3c68b7``, then ``make handoff``.
 
 The constraints of both modes are in ``constraints/``: the functional mode
 is ``clocks_func``, ``case_func``, ``environment``, ``ports_func`` and

@@ -550,9 +550,9 @@ times 1.10, and the flow's own wire RC raised alike. It checks its output
 against the kit before any stage reads it.
 
 Release 1.0 took the update as an ECO on its frozen routed layout. That
-ECO, its stages and its sign-off configuration are kept at tag
-``release-1.0`` (commit a3c68b7), where ``make signoff`` rebuilds the
-frozen close and the ECO from a clean checkout. Release 1.1 is a new
+ECO, its stages and its sign-off configuration are kept at commit
+a3c68b7 (release 1.0), where ``make signoff`` rebuilds the frozen close
+and the ECO from a clean checkout. Release 1.1 is a new
 layout and reads the update natively: synthesis and every repair step
 take their cells from the updated Liberty and also bar the banned names,
 the flow's wire RC and extraction carry the raised capacitance, and the

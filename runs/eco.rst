@@ -2,8 +2,9 @@ Kit update ECO
 ==============
 
 This record belongs to release 1.0. Its ECO stages, the ``eco/`` scripts
-and the ECO's sign-off configuration are kept at tag ``release-1.0``
-(commit a3c68b7); release 1.1 reads the kit update natively.
+and the ECO's sign-off configuration are kept at commit a3c68b7 (release
+1.0: ``git checkout a3c68b7``, then ``make``); release 1.1 reads the kit
+update natively.
 
 
 The foundry's update bans ``sky130_fd_sc_hd__mux4_1``, the xor3 and xnor3

@@ -274,7 +274,7 @@ R2: release 1.1
 ---------------
 
 R2 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
-15e2b1d (tag ``release-1.1``), which holds S12's record. The layout came
+15e2b1d (release 1.1), which holds S12's record. The layout came
 out with S12's figures to the last digit (power 105.98 mW, setup +0.730
 ns, hold +0.094 ns), and every figure lies within its record. Under the
 release bars nothing may be open, so the pending mutant draw fails:
@@ -350,6 +350,17 @@ placed netlist in 28 s). The run took 48 minutes. Release 1.1 therefore
 cannot pass the release bars while the specification locks the testbench
 and its twelve runs: the mutant that the fifth slot draws is caught only
 by a run that the locked testbench does not have.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is 1.1's RTL, flow and layout with the twelve runs
+extended (below, under "Mutant survivors new in release 1.1"). Its
+configuration has no extra bench and no pending row. ``runs/signoff.csv``
+now holds the rows of ``malanga_ewa`` alone: the rows of the ECO's level
+``malanga_ewa_eco``, which the head no longer builds, were taken out, and
+release 1.0's record stands at its commit, a3c68b7. The rows of
+``malanga_ewa`` are S12's, unchanged by S13.
 
 Findings on release 1.0
 -----------------------
@@ -565,39 +576,78 @@ mutant 22 on a bit of the pre-check's column extent, and control mutant
 97 on the flush term of the stage 1 load. Both are real gaps of the
 twelve runs, and each is caught by one short run.
 
-The specification locks the testbench, its data and its twelve runs for
-this release, so these short runs are three further runs of the same
-testbench with data of their own (tests/extra_cases, from
-``tests/gen_cases.py``), which the locked testbench reads with
-``+cases=tests/extra_cases``. The sign-off configuration runs them as an
-extra bench. The sign-off command counts an extra bench in both mutant
-draws, but not under ``--release``, where the design's own bench alone
-binds:
+In release 1.1 the specification locked the testbench, its data and its
+twelve runs, so these short tests were three further runs of the same
+testbench with data of their own, run as an extra bench (S13). The
+sign-off command counts an extra bench everywhere but under
+``--release`` (R3). Release 1.1.1 moves their stimulus into the data of
+two of the twelve runs, written by ``tests/gen_cases.py`` through the
+model, and the extra runs, their data and the extra bench are gone. Each
+scenario follows its run's own last STATUS read, which stays as it was:
 
-===============  ==========================  ============================================
-run              catches                     failure with the fault
-===============  ==========================  ============================================
-column_extent    general 22                  pixel 0x00000, 0x01404 expected
-line_drop        control 97                  footprint 1 accepted after 34 line words
-                                             (24 to 32 expected), then the watchdog
-early_window     control 97                  footprint 2 accepted after 50 line words
-                                             (40 to 48 expected)
-===============  ==========================  ============================================
+=================  ============  ==================================================
+scenario           run           footprints added after the run's last STATUS read
+=================  ============  ==================================================
+column extent      ``chroma``    166: the probe on a new field of white columns
+early window       sd_rotation   1440: on the SD field's last lines, so that every
+                                 line is consumed before ``LINE_WORDS`` changes to
+                                 4 (with ``COLUMNS.LAST`` 3, ``LINES.LAST`` 11);
+                                 1441 and 1442: the Cb and its Cr; 1443 to 1446:
+                                 four Cbs on the pair's lines; 1447 and 1448: the
+                                 field's lower lines, to its last
+line drop          sd_rotation   1449 to 1451, on a new field, the footprint source
+                                 released 100 cycles after the line source
+=================  ============  ==================================================
 
-Each run passes on the RTL, in Verilator and in the simulator, and fails
-on a copy of the RTL with its fault (``make bench-extra`` and
-``make bench-extra-sim``). The word counts are Verilator's. The simulator
-orders the testbench's word count and its admission check differently
-within the clock edge and reads 33 and 49, still outside the bounds. In
-``early_window`` that margin is one word, and the run without the fault
-sits on its bound (48). The model tests in
-``model/tests/test_precheck_survivors.py`` hold the two footprints that
-change a pixel, with the pixels expected with and without the fault.
+Nothing that a run applied and checked before is lost. The data of the
+other ten runs and of ``workload`` are byte for byte unchanged, the
+expected pixels, admission bounds, footprints and line words of the two
+runs are unchanged up to the added ones, and with ``+verbose`` every
+transfer and APB operation of the old data is logged at the same time in
+the new run, up to the old run's last STATUS read and the old line words
+sent after it (Verilator, both runs). Only the limits that release the
+sources after that read now name the next pause point.
 
-With the extra bench the mutant check catches 26 of 30 in the general draw
-and 18 of 20 in the control draw (``--only`` on ced7cb6's sources,
-``mutants`` 614 s). Its notes give 83.3% and 85.0% for the design's own
-bench alone.
+Each scenario passes on the RTL, in Verilator and in the simulator, and
+fails on a copy of the RTL with its fault, made under ``build/faults``
+with ``sed`` on ``rtl/ewa_precheck.sv`` (general 22: ``c_extent_product =
+{c_fixed_3[20:13], 1'b0, c_fixed_3[11:0]} * recip_3``; control 97:
+``load_1 = fp_valid``) and run with ``make bench`` and ``make bench-sim``,
+``BENCH_RTL`` naming the copy. Every other run passes on both copies:
+
+==============  ==========  =============================================  ==========================
+scenario        fault       failure with the fault, in Verilator           in the simulator
+==============  ==========  =============================================  ==========================
+column extent   general 22  footprint 166: pixel 0x00000, 0x01404          the same
+                            expected
+early window    control 97  footprint 1443 accepted after 4850 line        4849, then 4855, 4856
+                            words, 4840 to 4848 expected; 1444 to 1446     and 4856
+                            after 4856 each
+line drop       control 97  footprint 1450 accepted after 4930 words,      4929; the same pixel and
+                            4920 to 4928 expected; its pixel Y 244 for     watchdog
+                            Y 94; then the watchdog at footprint 1451
+==============  ==========  =============================================  ==========================
+
+The simulator orders the testbench's word count and its admission check
+differently within the clock edge, so it reads one word fewer at some
+acceptances. In 1.1's extra run the early window was caught by the first
+Cb behind the Cr alone, one word outside its bound in the simulator. The
+four Cbs behind it now give it a margin of seven to eight words: each is
+accepted later, and by then the writer, with the window a line early, has
+taken the whole of line 6 (8 words at 4 words a line). No larger margin
+is possible at this line length, because the writer holds at most one
+line beyond the window, so a window that is one line early shows as at
+most one line of words more. The run without the fault sits on its bound
+(4848), as the writer always holds the next line.
+
+With the twelve runs so extended, the mutant check catches 26 of 30 in
+the general draw (86.7%, bar 85%) and 18 of 20 in the control draw (90%,
+bar 70%), on the same draw and the same RTL (``--only
+lock,design,bench,coverage,mutants`` on the working tree of the release's
+sources, ``mutants`` 793 s, bench 23 s for the twelve runs). The
+survivors are 1.0's: walker lines 193 and 263 and pre-check lines 551 and
+557 in the general draw, and the Cr word box lines 582 and 585 in the
+control draw. Line coverage stays 100% and branch coverage 96.2%.
 
 General 22: ``c_fixed_3[12]`` stuck at 0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,12 +668,12 @@ its very edge. The taps lost there weigh 1 in luma and at most 3 in
 chroma (among 300,000 random footprints with A and C up to 8). The pixel
 moves by a few codes at most, and only where the lost taps differ from
 the rest.
-The twelve runs hide it because most of their footprints are unit circles
-(A' = C' = 1024, so ``c_fixed_3`` = 2^17 with bit 12 clear), and the few
-boxes that change lie on flat fields:
+The twelve runs of release 1.1 hid it because most of their footprints
+are unit circles (A' = C' = 1024, so ``c_fixed_3`` = 2^17 with bit 12
+clear), and the few boxes that change lie on flat fields:
 
 =============================================  =====
-footprints in the twelve runs                  5,594
+footprints in the twelve runs of 1.1           5,594
 ``c_fixed_3[12]`` set, ``c_big`` clear         326
 a column square in the gap (flat, settings)    41
 another luma or chroma box                     13
@@ -632,8 +682,9 @@ of those, an in-turn Cr (own box unused)       1
 another pixel                                  0
 =============================================  =====
 
-Test (run ``column_extent``). ``SHARPNESS`` 0x40, ``BOX`` 7 rows and 3
-words, ``LINE_WORDS`` 8, ``COLUMNS.LAST`` 7, ``LINES.LAST`` 11. The field
+Test (the column extent, run ``chroma``, footprint 166). ``SHARPNESS``
+0x40, ``BOX`` 7 rows and 3 words, ``LINE_WORDS`` 8, ``COLUMNS.LAST`` 7,
+``LINES.LAST`` 15, as the run has them. The field
 has 12 lines with luma 1023 at samples 8 and 12 and 0 elsewhere, and Cb
 1023 at chroma components 8 and 12 (Cb 4 and 6) and 0 elsewhere. One
 footprint, start of field and end of line: ``fp_u`` 640 (10.0), ``fp_v``
@@ -654,8 +705,9 @@ Control 97: ``!flush`` stuck at 1 in ``load_1``
 
 ``flush`` is ``accept || config_load``. It is high with ``fp_valid`` at
 every acceptance and at a configuration load while a footprint waits on
-the link (9 times in the twelve runs). Stage 1 then skips its load and
-clears ``valid_1``, so the footprint behind enters an empty pipeline.
+the link (9 times in the twelve runs of 1.1). Stage 1 then skips its
+load and clears ``valid_1``, so the footprint behind enters an empty
+pipeline.
 With the fault, stage 1 loads the footprint on the link again, and sets
 ``valid_1``. A copy of the accepted footprint, or after a load one with
 products of the old sharpness, then runs one cycle ahead of the next
@@ -679,14 +731,14 @@ reaches the ports in three ways:
   for its own chroma rows (24 of the 28 cases below). If these reach a
   line that the pair did not need, the window takes it early.
 
-In the twelve runs every start-of-field footprint is accepted while the
-next line is still arriving, so the extra ``drop_lines`` never meets a
-held line or a line end. The early window moves only took lines that a
+In the twelve runs of 1.1 every start-of-field footprint is accepted
+while the next line is still arriving, so the extra ``drop_lines`` never
+meets a held line or a line end. The early window moves only took lines that a
 later footprint needed (every run moves the window as often as without
 the fault), and the early acceptances found their rows present:
 
 ================================================  =====  ==============
-event in the twelve runs, with the fault          count  seen at a port
+event in the twelve runs of 1.1, with the fault   count  seen at a port
 ================================================  =====  ==============
 acceptances, stage 1 reloaded                     5,594  --
 copy reached stage 4                              5,218  --
@@ -698,34 +750,39 @@ of those, the window moved, for a line used next  13     ``ln_ready``
 of those, rows of the new boxes missing           0      --
 ================================================  =====  ==============
 
-Test (run ``line_drop``). The first case drops a line. ``LINE_WORDS`` 4,
-``COLUMNS.LAST`` 3, ``LINES.LAST`` 5, default ``SHARPNESS`` and ``BOX``.
-The field has 6 lines with flat luma 64 + 150 y on line y and chroma 512.
-The line source is released first and the footprint source 100 cycles
-later, so the writer holds line 0. All footprints are Cb with end of line
-and B = 0:
+Test (the line drop, run ``sd_rotation``, footprints 1449 to 1451). The
+first case drops a line. ``LINE_WORDS`` 4, ``COLUMNS.LAST`` 3,
+``LINES.LAST`` 11, as the early window leaves them, default ``SHARPNESS``
+and ``BOX``. Every line before the field is consumed. The field has 6
+lines with flat luma 64 + 150 y on line y and chroma 512, and starts at
+line word 4896. The line source is released first and the footprint
+source 100 cycles later, so the writer holds line 0. All footprints are
+Cb with end of line and B = 0, and the word counts are the field's own:
 
 =====  ====================  ===========  ==========================  ============================
 index  center, A = C         needs lines  specified                   with the fault
 =====  ====================  ===========  ==========================  ============================
-0      (5.0, -10.0), 1       none         black, start of field       black
-1      (5.0, 0.0), 1         0 to 2       Y 94, after 24 to 32 words  Y 244, after 34 words
-2      (5.0, 3.0), 4         1 to 5       Y 514                       watchdog, waits for a line 6
+1449   (5.0, -10.0), 1       none         black, start of field       black
+1450   (5.0, 0.0), 1         0 to 2       Y 94, after 24 to 32 words  Y 244, after 34 words
+1451   (5.0, 3.0), 4         1 to 5       Y 514                       watchdog, waits for a line 6
 =====  ====================  ===========  ==========================  ============================
 
-Footprint 2 lets the line source run to the end of the field. Without it
-the fault still ends the run, by the watchdog at footprint 1.
+Footprint 1451 lets the line source run to the end of the field. Without
+it the fault still ends the run, by the watchdog at footprint 1450.
 
-A second case (run ``early_window``) shows the early window, seen only by
-the admission check.
-``LINE_WORDS`` 4, ``COLUMNS.LAST`` 3, ``LINES.LAST`` 11, 12 lines with
-flat luma 64 + 70 y and chroma 100 + 70 y, both sources free from the
-start, and A = C = 2 (chroma shift 1) throughout. The footprints are a Cb
-at (5.0, 2.0) with start of field, its Cr at (6.0, 3.0), whose own chroma
-rows reach line 5 while the pair needs lines 0 to 4, a Cb at (7.0, 2.0)
-with end of line, and a Cb at (5.0, 8.0) with end of line. Footprint 2
-(the Cb at (7.0, 2.0)) must be accepted after 40 to 48 line words, and
-with the fault it is accepted after 50. The pixels are the same.
+A second case (the early window, run ``sd_rotation``, footprints 1441 to
+1448) shows the early window, seen only by the admission check.
+``LINE_WORDS`` 4, ``COLUMNS.LAST`` 3, ``LINES.LAST`` 11, 12 lines from
+line word 4800 with flat luma 64 + 70 y and chroma 100 + 70 y, both
+sources free, and A = C = 2 (chroma shift 1) throughout. The footprints
+are a Cb at (5.0, 2.0) with start of field, its Cr at (6.0, 3.0), whose
+own chroma rows reach line 5 while the pair needs lines 0 to 4, four Cbs
+at (7.0, 2.0), (9.0, 2.0), (3.0, 2.0) and (8.0, 2.0), each with end of
+line and on the pair's lines, and Cbs at (5.0, 8.0) and (5.0, 10.5) with
+end of line. The four Cbs behind the pair must be accepted after 40 to 48
+of the field's line words. With the fault the first is accepted after 50
+and the other three after 56 (Verilator's counts). The pixels are the
+same.
 
 Not checked: the early acceptance after a load was not turned into a run,
 because it needs the load to land while a footprint is held in stages 1

@@ -11,11 +11,23 @@ six cycles (13.5 Mpixel/s).
 
 ![Routed layout: met2 to met4 and the SRAM outlines](doc/layout.png)
 
-The picture shows the release 1.1 layout of run S12 (commit 4c3feb0), with
+The picture shows the layout of releases 1.1 and 1.1.1, run S12 (commit 4c3feb0), with
 the routing layers met2 to met4 and the SRAMs, drawn by
 `make layout-picture`.
 
-## Release 1.1
+## Releases
+
+Each release is named by its commit on `main`; no instruction needs a
+tag. To build an older release, check out its commit and run `make`
+there (for release 1.0: `git checkout a3c68b7`, then `make`, which builds
+its frozen close, the ECO of the kit update on it and both view sets).
+The head of `main` builds and signs off the latest release alone.
+
+| release | commit | holds | sign-off |
+|---|---|---|---|
+| 1.0 | a3c68b7 | the frozen close and the ECO of the kit update on it, two view sets | R1: `--release` on a clean checkout, `SIGNOFF PASS` for both configurations |
+| 1.1 | 15e2b1d | power recovery: SRAM port gates, register gating, a new layout native on the updated kit | R2: `--release`, `SIGNOFF FAIL` on the general mutant draw alone (25 of 30, bar 26); signed off outside a release with three extra runs (S13, ced7cb6, `SIGNOFF PASS`) |
+| 1.1.1 | the commit that adds this table | the RTL, flow and layout of 1.1, with the twelve testbench runs extended | its release run is still to come |
 
 Release 1.1 recovers power with the interface of release 1.0. Each SRAM
 port is clocked only in the cycles in which it is selected, twelve clock
@@ -27,33 +39,25 @@ utilization are those of 1.0, and on the twelve testbench runs the ports
 behave as in 1.0 cycle for cycle. The workload draws 105.98 mW, against
 135.49 mW for 1.0 on the updated kit ([runs/power.rst](runs/power.rst)).
 
-Release 1.1 is commit 15e2b1d (tag `release-1.1`), and it is **not
-signed off under the release bars**. The whole sign-off on a clean
-checkout of 4c3feb0 (run S12, recorded with `--record`) ended in
-`SIGNOFF OPEN`: 28 checks passed and the general mutant draw caught 25 of
-30, one short of its bar. Then `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of 15e2b1d (run R2) rebuilt the layout with the same
-figures and failed on that draw alone (29 passed, record 18 of 18).
-
-The specification locks the testbench, its data and its twelve runs for
-this release. The two survivors that are new in 1.1 (pre-check line 407,
+Release 1.1 was signed off outside the release bars only. The whole
+sign-off on a clean checkout of 4c3feb0 (run S12, `--record`) ended in
+`SIGNOFF OPEN` with the general mutant draw at 25 of 30, one short of its
+bar, and `--release` on a clean checkout of 15e2b1d (run R2) failed on
+that draw alone. The two survivors new in 1.1 (pre-check line 407,
 `c_fixed_3[12]` stuck at 0, and control mutant 97, `!flush` at 1 in the
-pre-check's stage-1 load) are caught by three further runs of the same
-testbench with data of their own (`tests/extra_cases`), which the
-sign-off configuration runs as an extra bench. With them the whole
-sign-off on a clean checkout of ced7cb6 (run S13, `--record`) ends in
-`SIGNOFF PASS`: 29 passed, 26 of 30 general and 18 of 20 control mutants,
-every figure equal to S12's. The sign-off command counts an extra bench
-everywhere but under `--release`, where the twelve locked runs alone
-bind, so `--release` on a clean checkout of bab8ed6 (run R3) still ends
-in `SIGNOFF FAIL` on the general mutant draw alone. That bar waits for the
-next change of the testbench, which can take the three runs in. Every
-other target of 1.0 is held and the power goal is met.
+pre-check's stage-1 load) were then caught by three extra runs of the
+same testbench, with which the whole sign-off passed outside a release
+(S13), while `--release`, which counts the twelve runs alone, still
+failed (R3).
 
-Release 1.0 (commit a3c68b7, tag `release-1.0`) stays buildable: check
-out the tag and run `make` there, which builds its frozen close, the ECO
-of the kit update on it and both view sets, and `make signoff` there signs
-off both. The head of `main` builds and signs off release 1.1 alone.
+Release 1.1.1 keeps 1.1's RTL, flow and layout and moves the stimulus of
+those three runs into the data of two of the twelve runs, `chroma` and
+`sd_rotation`, after each run's own last STATUS read, so that every
+transfer that a run checked before is still applied and checked. With
+the twelve runs alone the mutant check catches 26 of 30 in the general
+draw and 18 of 20 in the control draw (the project's `--only` run on the
+release's sources, [runs/signoff.rst](runs/signoff.rst)), and the ports
+still equal 1.0's on all twelve runs.
 
 Power and IR drop count each SRAM at what its typical Liberty gives at the
 workload's activity plus the specification's 5 mW, which the sign-off
@@ -68,7 +72,7 @@ so SRAM paths and power are estimates. Both columns are timed with the
 updated Liberty and the raised extraction rules. Each figure names its
 run; the runs are in [runs/](runs/README.rst).
 
-| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | release 1.1 (S12, commit 4c3feb0) |
+| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 and 1.1.1, one layout (S12, commit 4c3feb0) |
 |---|---|---|---|
 | power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) |
 | core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) |
@@ -89,26 +93,24 @@ run; the runs are in [runs/](runs/README.rst).
 | size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 |
 | kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) |
 | DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 12 runs and 3 extra runs pass; 100% of lines, 96.2% of branches; 26 of 30 and 18 of 20 mutants with the extra runs (S13, ced7cb6); **25 of 30** (bar 26) and 17 of 20 with the twelve locked runs, which alone bind at a release (S12, R2, R3) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 23 s), 100% of lines, 96.2% of branches, 26 of 30 and 18 of 20 mutants (`--only` run on cefc72e's sources) |
 
 ## Status
 
 Closed: the specification with its release 1.1 section, the review table
 with findings P1 to P5, the RTL changes of 1.1 (RTL freeze at commit
 625aa9e: the SRAM port gates of 82c8816 and the register gating of
-625aa9e), the port-trace comparison with 1.0, the flow on the updated kit
-with pins from the committed order and the port-0 gates placed beside
-their pins, the power budget and each lever's measured saving
-([runs/power.rst](runs/power.rst)), the hand-off views and reports, the
-extra runs for the two survivors new in 1.1, the whole sign-off outside a
-release (S13, `SIGNOFF PASS`), and CI.
+625aa9e), the port-trace comparison with 1.0 on the twelve runs as they
+now stand, the flow on the updated kit with pins from the committed order
+and the port-0 gates placed beside their pins, the power budget and each
+lever's measured saving ([runs/power.rst](runs/power.rst)), the hand-off
+views and reports, the twelve runs extended so that they catch the two
+survivors new in 1.1, the mutant bars with the twelve runs alone, and CI.
 The outline is the frozen one of 1.0 (commit 9e27fa8), held by the
 specification's limit on die area.
 
-Open: the release bar of the general mutant draw. The twelve locked runs
-catch 25 of 30 mutants, and the three extra runs that catch the fifth
-count only outside a release (R3). It waits for the next change of the
-testbench.
+Open: the release run of 1.1.1 (`make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of its commit).
 
 The requirements plan nine SRAMs. The trial synthesis set `ROWS`, the rows
 walked in parallel, to 7 by the plan's own rule (the count nearest 38,000),
@@ -150,9 +152,11 @@ Known weaknesses:
   them. In the walker, line 193 only adds the read of a bank whose lane
   weights are zero, and line 263 lets `fp_ready` rise a cycle earlier at a
   field start, a cycle that the specification leaves free. The two
-  survivors new in 1.1 are real gaps of the twelve locked runs, caught
-  only by the extra runs ([runs/signoff.rst](runs/signoff.rst)). In the
-  simulator, `early_window` catches its fault by one line word.
+  survivors new in 1.1 were real gaps of 1.1's twelve runs and are caught
+  by the scenarios that 1.1.1 adds to `chroma` and `sd_rotation`
+  ([runs/signoff.rst](runs/signoff.rst)). The early window's fault shows
+  by seven to eight line words in the simulator, the most that a window
+  one line early can show at 4 words a line.
 - Branch coverage is 96.2%: the twelve branches not taken are the hold
   sides of gated registers, which only scan shift reaches.
 - The flow's own antenna check does not see a stub at an SRAM pin, which
@@ -183,7 +187,6 @@ passed its 10 steps in 13 minutes.
 | `make synth` ... `make place` ... `make final` | one stage each, from the checkpoint of the one before |
 | `make kit-update` | the updated kit, written from the installed one and checked |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
-| `make bench-extra`, `make bench-extra-sim` | the three extra runs, from `tests/extra_cases` |
 | `make check-port-trace` | the ports of the twelve runs against release 1.0's, cycle for cycle |
 | `make power-report POWER_STAGE=8_clock_tree` | power of a saved stage at the workload, by unit and kind |
 | `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
