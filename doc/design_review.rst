@@ -276,6 +276,8 @@ power of release 1.0's layouts.
        analysed in its run record; the two new survivors are caught by the
        scenarios that release 1.1.1 adds to the ``chroma`` and
        ``sd_rotation`` runs, so the twelve runs alone catch 26 of 30
+       in the general draw and 18 of 20 in the control draw (S14, and
+       R4 under the release bars)
    * - P5
      - Release 1.1 plan: ``clk0`` faces a macro channel under a soft
        blockage or the core's west edge, so the placer puts every port-0

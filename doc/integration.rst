@@ -27,8 +27,9 @@ release  commit                        what it holds
                                        release bars only, and failed at a
                                        release on the general mutant draw alone
                                        (runs S12, R2)
-1.1.1    the commit that the README's  1.1's RTL, flow, layout and views, with
-         table of releases names       the testbench runs extended
+1.1.1    61b365e                       1.1's RTL, flow, layout and views, with
+                                       the testbench runs extended; signed off
+                                       under the release bars (run R4)
 =======  ============================  ========================================
 
 The views of 1.1 and 1.1.1 are the same layout. The runs that sign each

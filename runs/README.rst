@@ -50,6 +50,8 @@ S12   1.1 whole sign-off, --record, clean checkout of 4c3feb0: OPEN             
 R2    release 1.1, --release, 15e2b1d: FAIL on mutants alone, record 18/18      sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 S13   1.1 with three extra bench runs, --record, ced7cb6: PASS                  sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 R3    1.1, --release, bab8ed6: FAIL on mutants alone (extra runs uncounted)     sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+S14   1.1.1 runs extended, --only function checks, cefc72e: 26/30, 18/20        sign-off       --      --     --     --        --   --             ``signoff.rst``
+R4    release 1.1.1, --release, 61b365e: PASS, record 18/18                     sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

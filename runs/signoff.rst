@@ -362,6 +362,58 @@ now holds the rows of ``malanga_ewa`` alone: the rows of the ECO's level
 release 1.0's record stands at its commit, a3c68b7. The rows of
 ``malanga_ewa`` are S12's, unchanged by S13.
 
+R4: release 1.1.1 under the release bars
+----------------------------------------
+
+R4 ran ``make signoff SIGNOFF_FLAGS=--release`` alone, in a clean checkout
+of 61b365e, the release commit of 1.1.1, with an empty build folder: the
+flow from synthesis to the hand-off views, the whole sign-off, then the
+project's own checks, 61 minutes in all (DRC 49 of them). The layout came
+out with S12's figures (39,363 synthesized cells, setup +0.730 ns at ss,
+hold +0.094 ns at ff, power 105.98 mW at the workload), so every figure
+lies within its record and the record was not rewritten. Lines of the
+report:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 20 s
+   PASS  coverage     4 of 4 items passed, 25 s
+   PASS  slack        45 of 45 items passed, 388 s
+   PASS  power        4 of 4 items passed, 828 s
+   PASS  mutants      2 of 2 items passed, 1051 s
+           all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+           control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   PASS  lvs          10 of 10 items passed, 1698 s
+   PASS  drc          3 of 3 items passed, 2964 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS malanga_ewa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The two mutant lines are the items of the ``mutants`` check in the
+report's JSON. Coverage is 948 of 948 lines and 301 of 313 branches
+(96.166%). The survivors are those of run S14 below (``--only`` on the
+same sources): walker lines 193 and 263 and pre-check lines 551 and 557
+in the general draw, the Cr word box lines 582 and 585 in the control
+draw. The mutant figures
+before and after the twelve runs were extended, each counted by the
+design's own bench:
+
+=============  ========  =================  =================  ==============
+draw           bar       R2 (1.1)           R3 (1.1, extra     R4 (1.1.1)
+                                            runs uncounted)
+=============  ========  =================  =================  ==============
+general        85%       25 of 30 (83.3%)   25 of 30 (83.3%)   26 of 30 (86.7%)
+control        70%       17 of 20 (85%)     17 of 20 (85%)     18 of 20 (90%)
+=============  ========  =================  =================  ==============
+
+The project's own checks passed after it: floorplan and utilization
+(44.7%), the pin order against ``doc/malanga_ewa.pins`` and its failing
+case, supplies, equivalence of the placed netlist (35 s), the four-state
+reset, scan shift through the nine chains, no banned instance in the
+synthesized and final netlists, and the port traces of all twelve runs
+equal to release 1.0's, made again from a3c68b7's RTL (12 of 12).
+
 Findings on release 1.0
 -----------------------
 
@@ -642,7 +694,7 @@ most one line of words more. The run without the fault sits on its bound
 
 With the twelve runs so extended, the mutant check catches 26 of 30 in
 the general draw (86.7%, bar 85%) and 18 of 20 in the control draw (90%,
-bar 70%), on the same draw and the same RTL (``--only
+bar 70%), on the same draw and the same RTL (run S14: ``--only
 lock,design,bench,coverage,mutants`` on the working tree of the release's
 sources, ``mutants`` 793 s, bench 23 s for the twelve runs). The
 survivors are 1.0's: walker lines 193 and 263 and pre-check lines 551 and

@@ -27,7 +27,7 @@ The head of `main` builds and signs off the latest release alone.
 |---|---|---|---|
 | 1.0 | a3c68b7 | the frozen close and the ECO of the kit update on it, two view sets | R1: `--release` on a clean checkout, `SIGNOFF PASS` for both configurations |
 | 1.1 | 15e2b1d | power recovery: SRAM port gates, register gating, a new layout native on the updated kit | R2: `--release`, `SIGNOFF FAIL` on the general mutant draw alone (25 of 30, bar 26); signed off outside a release with three extra runs (S13, ced7cb6, `SIGNOFF PASS`) |
-| 1.1.1 | the commit that adds this table | the RTL, flow and layout of 1.1, with the twelve testbench runs extended | its release run is still to come |
+| 1.1.1 | 61b365e | the RTL, flow and layout of 1.1, with the twelve testbench runs extended | R4: `--release` on a clean checkout, `SIGNOFF PASS` (30 passed; general mutants 26 of 30, control 18 of 20; record 18 of 18) |
 
 Release 1.1 recovers power with the interface of release 1.0. Each SRAM
 port is clocked only in the cycles in which it is selected, twelve clock
@@ -55,9 +55,9 @@ those three runs into the data of two of the twelve runs, `chroma` and
 `sd_rotation`, after each run's own last STATUS read, so that every
 transfer that a run checked before is still applied and checked. With
 the twelve runs alone the mutant check catches 26 of 30 in the general
-draw and 18 of 20 in the control draw (the project's `--only` run on the
-release's sources, [runs/signoff.rst](runs/signoff.rst)), and the ports
-still equal 1.0's on all twelve runs.
+draw and 18 of 20 in the control draw (run R4 under `--release`,
+[runs/signoff.rst](runs/signoff.rst)), and the ports still equal 1.0's
+on all twelve runs.
 
 Power and IR drop count each SRAM at what its typical Liberty gives at the
 workload's activity plus the specification's 5 mW, which the sign-off
@@ -93,7 +93,7 @@ run; the runs are in [runs/](runs/README.rst).
 | size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 |
 | kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) |
 | DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 23 s), 100% of lines, 96.2% of branches, 26 of 30 and 18 of 20 mutants (`--only` run on cefc72e's sources) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`) |
 
 ## Status
 
@@ -109,8 +109,14 @@ survivors new in 1.1, the mutant bars with the twelve runs alone, and CI.
 The outline is the frozen one of 1.0 (commit 9e27fa8), held by the
 specification's limit on die area.
 
-Open: the release run of 1.1.1 (`make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of its commit).
+Release 1.1.1 is signed off under the release bars: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 61b365e (run R4) ended in
+`SIGNOFF PASS`, 30 checks passed, every recorded figure within its record
+(18 of 18), and the project's own checks passed after it
+([runs/signoff.rst](runs/signoff.rst)).
+
+Open: nothing that a target or the release bars require. The weaknesses
+below stay.
 
 The requirements plan nine SRAMs. The trial synthesis set `ROWS`, the rows
 walked in parallel, to 7 by the plan's own rule (the count nearest 38,000),
@@ -178,7 +184,7 @@ check, equivalence of the placed netlist with the RTL, the kit update with
 its check and the banned-cell count, the sign-off command's early check on
 the placed design, and the project's four-state reset and scan shift
 simulations. Each of the project's own checks is also run on a bad input
-and must fail there. On a fresh clone of a0314dc with an empty HOME it
+and must fail there. On a fresh clone of 61b365e with an empty HOME it
 passed its 10 steps in 13 minutes.
 
 | target | result |
