@@ -36,6 +36,7 @@ KIT_FILES := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 include tools/tools.mk
 include tests/bench.mk
 include tests/port_trace.mk
+include tests/scenario_faults.mk
 include ci.mk
 
 # Every layout reads the foundry's kit update

@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_DIR ?= build/ci
-CI_STEPS := model function port-trace place floorplan equivalence kit signoff-early reset scan-shift
+CI_STEPS := model function port-trace scenario-faults place floorplan equivalence kit signoff-early reset scan-shift
 
 include tools/equivalence.mk
 
@@ -11,7 +11,7 @@ PLACED_NETLIST = $(BUILD_DIR)/7_detail_place.v
 FUNCTIONAL_NETLIST = $(BUILD_DIR)/7_detail_place_functional.v
 SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: ci ci-model ci-function ci-port-trace ci-place ci-floorplan ci-equivalence ci-kit ci-signoff-early ci-reset ci-scan-shift \
+.PHONY: ci ci-model ci-function ci-port-trace ci-scenario-faults ci-place ci-floorplan ci-equivalence ci-kit ci-signoff-early ci-reset ci-scan-shift \
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check \
         check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
@@ -60,6 +60,10 @@ ci:
 # Ports cycle for cycle as in release 1.0 on every bench run, and the
 # comparison's failing case
 ci-port-trace: check-port-trace test-port-trace-check
+
+# Each fault's scenario catches it in both simulators, and the check's
+# failing case
+ci-scenario-faults: check-scenario-faults test-scenario-faults-check
 
 # Model
 ci-model:

@@ -179,13 +179,15 @@ The test command, which CI runs, is
 
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the port-trace comparison with release 1.0,
-the flow through detailed placement with its supply check, the floorplan
-check, equivalence of the placed netlist with the RTL, the kit update with
-its check and the banned-cell count, the sign-off command's early check on
+the check that each scenario written for a fault catches it, the flow
+through detailed placement with its supply check, the floorplan check,
+equivalence of the placed netlist with the RTL, the kit update with its
+check and the banned-cell count, the sign-off command's early check on
 the placed design, and the project's four-state reset and scan shift
 simulations. Each of the project's own checks is also run on a bad input
 and must fail there. On a fresh clone of 61b365e with an empty HOME it
-passed its 10 steps in 13 minutes.
+passed its 10 steps in 13 minutes, before the scenario-fault step was
+added.
 
 | target | result |
 |---|---|
@@ -194,6 +196,7 @@ passed its 10 steps in 13 minutes.
 | `make kit-update` | the updated kit, written from the installed one and checked |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
 | `make check-port-trace` | the ports of the twelve runs against release 1.0's, cycle for cycle |
+| `make check-scenario-faults` | each scenario written for a fault fails on an RTL copy with that fault, in Verilator and in the simulator, and the other runs pass |
 | `make power-report POWER_STAGE=8_clock_tree` | power of a saved stage at the workload, by unit and kind |
 | `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
 | `make signoff` | everything from a clean checkout: the layout, its sign-off, then the project's own checks |
