@@ -185,9 +185,8 @@ equivalence of the placed netlist with the RTL, the kit update with its
 check and the banned-cell count, the sign-off command's early check on
 the placed design, and the project's four-state reset and scan shift
 simulations. Each of the project's own checks is also run on a bad input
-and must fail there. On a fresh clone of 61b365e with an empty HOME it
-passed its 10 steps in 13 minutes, before the scenario-fault step was
-added.
+and must fail there. On a fresh clone of c035ac0 with an empty HOME it
+passed its 11 steps in 14 minutes.
 
 | target | result |
 |---|---|
