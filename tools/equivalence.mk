@@ -2,7 +2,7 @@
 
 EQUIVALENCE_CELL_LIB ?= $(KIT_UPDATE_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 EQUIVALENCE_WALL_S ?= 900
-EQUIVALENCE_CLOCKS := $(shell python3 -c "import json; print(', '.join(repr(clock['port']) for clock in json.load(open('design.json'))['clocks']))")
+EQUIVALENCE_CLOCKS := $(shell python3 -c "import json; print(', '.join(repr(clock['port']) for clock in json.load(open('$(LEVEL_DESCRIPTION)'))['clocks']))")
 
 # The check holds scan_en low and leaves the scan outputs out of both
 # designs, since the RTL ties them low and the netlist drives them from
@@ -19,7 +19,7 @@ define check_equivalence
 	@rm -rf $(2)
 	@mkdir -p $(2)/inputs
 	@$(SYNTHESIS_TOOL) ref --top $(DESIGN) --lib $(EQUIVALENCE_CELL_LIB) --lib $(SRAM_LIB) \
-	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) --findings $(2)/inputs/reference.findings \
+	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) $(LEVEL_DEFINE_OPTIONS) --findings $(2)/inputs/reference.findings \
 	  -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
 	  || { tail -20 $(2)/reference.log; exit 1; }
 	@cp $(1) $(2)/inputs/netlist.v

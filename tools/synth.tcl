@@ -40,6 +40,13 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
   }
 }
 
+# The level's defines
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend parameters -define $define
+  }
+}
+
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$rtl_files
 link_design
 
