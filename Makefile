@@ -1,8 +1,24 @@
 # Malanga-EWA: synthesis, layout, GDS and views
 
+SHELL := /bin/bash
 DESIGN := malanga_ewa
-BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 8
+
+# Level: malanga_ewa, or the nine-bank derivative malanga_ewa_r8. Both are
+# built from the same RTL with the top module malanga_ewa, and differ by the
+# defines of their design description, their flow settings and test data.
+LEVELS := malanga_ewa malanga_ewa_r8
+LEVEL ?= malanga_ewa
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+ifeq ($(LEVEL),malanga_ewa)
+LEVEL_DESCRIPTION := design.json
+else
+LEVEL_DESCRIPTION := designs/$(LEVEL).json
+endif
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+BUILD_DIR ?= build/$(LEVEL)
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -11,12 +27,27 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 
-# Sources
-ifneq ($(wildcard design.json),)
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-else
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# Sources, defines and test data of the level. The design's defines reach
+# synthesis and the equivalence reference, and the bench's the testbench
+# in both simulators; the two lists must be equal.
+description_field = $(shell python3 -c "import json; d = json.load(open('$(LEVEL_DESCRIPTION)')); print(' '.join($(1)))")
+RTL_FILES := $(call description_field,d['files'])
+LEVEL_DEFINES := $(call description_field,d.get('defines') or [])
+LEVEL_BENCH_DEFINES := $(call description_field,d['bench'].get('defines') or [])
+LEVEL_CASES := $(call description_field,d['bench']['data'][:1])
+ifneq ($(LEVEL_DEFINES),$(LEVEL_BENCH_DEFINES))
+$(error $(LEVEL_DESCRIPTION): the design defines "$(LEVEL_DEFINES)" and the bench "$(LEVEL_BENCH_DEFINES)")
 endif
+ifeq ($(RTL_FILES),)
+$(error $(LEVEL_DESCRIPTION) names no RTL files)
+endif
+LEVEL_DEFINE_OPTIONS := $(addprefix -D,$(LEVEL_DEFINES))
+export FLOW_LEVEL := $(LEVEL)
+
+# Test folders of the level
+BENCH_DIR ?= $(BUILD_DIR)/bench
+PORT_TRACE_DIR ?= $(BUILD_DIR)/port_trace
+SCENARIO_FAULTS_DIR ?= $(BUILD_DIR)/scenario_faults
 
 SDC_FUNC := constraints/clocks_func.sdc constraints/case_func.sdc constraints/environment.sdc \
             constraints/ports_func.sdc constraints/crossings.sdc
@@ -51,11 +82,14 @@ content_key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 include kit/kit.mk
 
 KIT_KEY := $(call content_key,kit $(KIT_UPDATE_KEY),flow/sram_views.tcl $(KIT_FILES))
-SYNTH_KEY := $(call content_key,$(KIT_KEY) $(DESIGN) $(RTL_FILES),$(RTL_FILES) $(SDC_FLOW) $(TOOL_FILES) flow/settings.tcl)
-FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/floorplan.tcl flow/common.tcl flow/settings.tcl doc/malanga_ewa.pins)
+SYNTH_KEY := $(call content_key,$(KIT_KEY) $(DESIGN) $(LEVEL) $(LEVEL_DEFINES) $(RTL_FILES),$(RTL_FILES) $(SDC_FLOW) $(TOOL_FILES) \
+                                  flow/settings.tcl $(LEVEL_DESCRIPTION) $(LEVEL_SETTINGS))
+FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) \
+                                                  doc/$(LEVEL).pins)
 POWER_GRID_KEY := $(call content_key,$(FLOORPLAN_KEY),flow/power_grid.tcl)
 SCAN_SWAP_KEY := $(call content_key,$(POWER_GRID_KEY),flow/scan_swap.tcl)
-WORKLOAD_VCD_KEY := $(call content_key,$(SYNTH_KEY),tests/workload_ports.sv $(BENCH_TB) $(wildcard tests/cases/workload/*))
+WORKLOAD_VCD_KEY := $(call content_key,$(SYNTH_KEY),tests/workload_ports.sv $(BENCH_TB) \
+                                                     $(wildcard $(LEVEL_CASES)/rows.hex $(LEVEL_CASES)/workload/*))
 GLOBAL_PLACE_KEY := $(call content_key,$(SCAN_SWAP_KEY) $(WORKLOAD_VCD_KEY),flow/global_place.tcl)
 SCAN_STITCH_KEY := $(call content_key,$(GLOBAL_PLACE_KEY),flow/scan_stitch.tcl)
 DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
@@ -75,7 +109,7 @@ FINAL_DIR := $(BUILD_DIR)/final
 
 include scripts/power.mk
 
-LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_SRAM_LIB=$(SRAM_LIB) FLOW_SRAM_LEF=$(SRAM_LEF) \
+LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_NAME=$(LEVEL) FLOW_SRAM_LIB=$(SRAM_LIB) FLOW_SRAM_LEF=$(SRAM_LEF) \
              FLOW_FINAL_DIR=$(FINAL_DIR) FLOW_HOOKS=$(LAYOUT_HOOKS) \
              FLOW_SDC="$(SDC_FLOW)" FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(REPORTS) \
              FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
@@ -104,7 +138,7 @@ handoff: gds views pin-order reports
 
 # Pin order of the final layout, for the neighbors
 pin-order: final
-	PIN_ORDER_DEF=$(FINAL_DIR)/$(DESIGN).def PIN_ORDER_SRAM_LEF=$(SRAM_LEF) PIN_ORDER_FILE=$(FINAL_DIR)/$(DESIGN).pins \
+	PIN_ORDER_NAME=$(LEVEL) PIN_ORDER_DEF=$(FINAL_DIR)/$(LEVEL).def PIN_ORDER_SRAM_LEF=$(SRAM_LEF) PIN_ORDER_FILE=$(FINAL_DIR)/$(LEVEL).pins \
 	  openroad -no_splash -exit scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -5 $(LOGS)/pin_order.log; exit 1; }
 
 # Run-time copy of the SRAM view, after the kit update
@@ -119,7 +153,7 @@ $(STAMPS)/1_synth.$(SYNTH_KEY): $(STAMPS)/kit.$(KIT_KEY)
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
 	@rm -f $(STAMPS)/1_synth.*
 	@echo "1_synth: $(words $(RTL_FILES)) source files"
-	@SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(SDC_FLOW)" SYNTH_SRAM_LIB=$(SRAM_LIB) \
+	@SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(LEVEL_DEFINES)" SYNTH_SDC="$(SDC_FLOW)" SYNTH_SRAM_LIB=$(SRAM_LIB) \
 	  SYNTH_NETLIST=$(NETLIST) SYNTH_REPORTS=$(REPORTS) SYNTH_STAGES=$(BUILD_DIR)/synth_stages \
 	  SYNTH_THREADS=$(THREADS) /usr/bin/time -f "%e s" -o $(LOGS)/1_synth.time \
 	  $(RUN_SYNTHESIS) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
@@ -145,7 +179,8 @@ WORKLOAD_VCD := $(BUILD_DIR)/workload_ports.vcd
 $(STAMPS)/workload_vcd.$(WORKLOAD_VCD_KEY): $(STAMPS)/1_synth.$(SYNTH_KEY)
 	@mkdir -p $(STAMPS) $(LOGS)
 	@rm -f $(STAMPS)/workload_vcd.*
-	@printf '%s\n' $(BENCH_CELL_OPTIONS) $(RTL_FILES) $(BENCH_TB) tests/workload_ports.sv > $(BUILD_DIR)/workload_ports.f
+	@printf '%s\n' $(LEVEL_DEFINE_OPTIONS) $(BENCH_CELL_OPTIONS) $(RTL_FILES) $(BENCH_TB) tests/workload_ports.sv \
+	  > $(BUILD_DIR)/workload_ports.f
 	$(RUN_SIMULATOR) -f $(BUILD_DIR)/workload_ports.f +test=workload +seed=1 +period_ns=12.35 \
 	  +port_vcd=$(WORKLOAD_VCD) > $(LOGS)/workload_vcd.log 2>&1 || { tail -20 $(LOGS)/workload_vcd.log; exit 1; }
 	@grep -q "^BENCH PASS" $(LOGS)/workload_vcd.log || { tail -20 $(LOGS)/workload_vcd.log; exit 1; }
@@ -185,11 +220,11 @@ CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
 
 $(STAMPS)/gds.$(GDS_KEY): $(STAMPS)/12_final.$(FINAL_KEY)
 	@rm -f $(STAMPS)/gds.*
-	python3 flow/gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
+	python3 flow/gds.py --def $(FINAL_DIR)/$(LEVEL).def --top $(DESIGN) \
 	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF)) \
-	  --cells $(CELL_GDS) --out $(FINAL_DIR)/$(DESIGN).gds > $(LOGS)/gds.log 2>&1 \
+	  --cells $(CELL_GDS) --out $(FINAL_DIR)/$(LEVEL).gds > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
 	@touch $@
@@ -233,7 +268,7 @@ define handoff_reports
 	  kind=$${run%%:*}; corner=$${run##*:}; mode=$${run#*:}; mode=$${mode%:*}; \
 	  if [ $$mode = shift ]; then sdc="$(SDC_SHIFT)"; else sdc="$(SDC_FUNC)"; fi; \
 	  echo "reports: $$kind $$mode $$corner"; \
-	  FLOW_THREADS=$(THREADS) REPORT_FINAL_DIR=$(1) REPORT_TOP=$(DESIGN) REPORT_LIB_DIR=$(2) \
+	  FLOW_THREADS=$(THREADS) REPORT_FINAL_DIR=$(1) REPORT_TOP=$(DESIGN) REPORT_NAME=$(LEVEL) REPORT_LIB_DIR=$(2) \
 	  REPORT_SRAM_LIB=$(SRAM_LIB) REPORT_SDC="$$sdc" REPORT_KIND=$$kind REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	  REPORT_SAIF=$(POWER_FINAL_SAIF) REPORT_SCOPE=$(POWER_SCOPE) \
 	    $(RUN_LAYOUT) scripts/handoff_reports.tcl > $(3)/reports_$${kind}_$${mode}_$${corner}.log 2>&1 \
@@ -270,12 +305,12 @@ route-picture: final
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/9_global_route.def PICTURE_PNG=$(abspath $(BUILD_DIR))/global_route.png \
 	  PICTURE_RESOLUTION=2.5 PICTURE_HEATMAP=RUDY openroad -gui -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(abspath $(BUILD_DIR))/routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(LEVEL).def PICTURE_PNG=$(abspath $(BUILD_DIR))/routed.png \
 	  PICTURE_RESOLUTION=2.5 PICTURE_NETS=1 openroad -gui -exit flow/picture.tcl >> $(LOGS)/route_picture.log 2>&1
 
 # The README's picture of the final layout: routing layers and macros
 layout-picture: gds
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_DIR)/$(DESIGN).gds \
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_DIR)/$(LEVEL).gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=doc/layout.png > $(LOGS)/layout_picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
@@ -299,29 +334,30 @@ test-floorplan-check: place
 # pin order, supplies, equivalence, four-state reset and scan shift
 # simulations and banned cells. A failure of one part does not stop the
 # others.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-final-floorplan check-pin-order test-pin-order-check check-supply \
 	  check-equivalence check-reset check-scan-shift check-banned check-port-trace || status=1; \
 	exit $$status
 
 # The committed pin order against the one that a final layout gives
-PIN_ORDER_COMMITTED := doc/$(DESIGN).pins
-PIN_ORDER_BUILT ?= $(FINAL_DIR)/$(DESIGN).pins
+PIN_ORDER_COMMITTED := doc/$(LEVEL).pins
+PIN_ORDER_BUILT ?= $(FINAL_DIR)/$(LEVEL).pins
 
+# The first line of each names the file's writer
 check-pin-order: pin-order
-	@diff $(PIN_ORDER_COMMITTED) $(PIN_ORDER_BUILT) > $(LOGS)/pin_order_diff.log \
+	@diff <(tail -n +2 $(PIN_ORDER_COMMITTED)) <(tail -n +2 $(PIN_ORDER_BUILT)) > $(LOGS)/pin_order_diff.log \
 	  || { head -20 $(LOGS)/pin_order_diff.log; echo "pin order of $(PIN_ORDER_BUILT) differs from $(PIN_ORDER_COMMITTED)"; exit 1; }
 	@echo "pin order: $(PIN_ORDER_BUILT) equals $(PIN_ORDER_COMMITTED)"
 
 # A pin order with two pins swapped must fail the check
 test-pin-order-check: pin-order
 	@awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' \
-	  $(FINAL_DIR)/$(DESIGN).pins > $(BUILD_DIR)/swapped.pins
+	  $(FINAL_DIR)/$(LEVEL).pins > $(BUILD_DIR)/swapped.pins
 	@if $(MAKE) --no-print-directory check-pin-order PIN_ORDER_BUILT=$(BUILD_DIR)/swapped.pins > $(LOGS)/swapped_pins.log 2>&1; then \
 	  echo "pin order check passed two swapped pins"; exit 1; \
 	fi
@@ -329,12 +365,17 @@ test-pin-order-check: pin-order
 	  tail -5 $(LOGS)/swapped_pins.log; exit 1; }
 	@echo "pin order check failed on two swapped pins, as it must"
 
+# The derivative's designed pin order, from its frozen die
+.PHONY: design-pins
+design-pins:
+	tclsh scripts/design_pins.tcl 3368.58 2216.80 > doc/malanga_ewa_r8.pins
+
 check-final-floorplan: final
-	$(call FLOORPLAN_CHECK,$(FINAL_DIR)/$(DESIGN).def)
+	$(call FLOORPLAN_CHECK,$(FINAL_DIR)/$(LEVEL).def)
 
 # Constraints and taps of the placed design, before routing
 signoff-early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -5,7 +5,7 @@ CI_STEPS := model function port-trace scenario-faults place floorplan equivalenc
 
 include tools/equivalence.mk
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 PLACED_ODB = $(BUILD_DIR)/7_detail_place.odb
 PLACED_NETLIST = $(BUILD_DIR)/7_detail_place.v
 FUNCTIONAL_NETLIST = $(BUILD_DIR)/7_detail_place_functional.v

@@ -214,9 +214,17 @@ proc fix_gate {gate x y step} {
   set height [[$gate getMaster] getHeight]
   set lx [um [on_site $x]]
   set ly [um $y]
+  # The gate takes its row's orientation, or its supply pins miss the rails
+  set orient R0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $ly} {
+      set orient [$row getOrient]
+      break
+    }
+  }
   for {set tries 0} {$tries < 100} {incr tries} {
     if {![overlaps_placed $block $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]]} {
-      $gate setOrient R0
+      $gate setOrient $orient
       $gate setLocation $lx $ly
       $gate setPlacementStatus FIRM
       return
@@ -235,7 +243,12 @@ foreach bank $banks {
   set box [$bank getBBox]
   set pin [write_clock_box $bank]
   set gate_width [dbu [[$gate getMaster] getWidth]]
-  if {[dbu [$box xMin]] - $core_lx > $flow(macro_halo) + $gate_width} {
+  if {$bank eq $west_bank} {
+    # below the ninth bank, whose west edge is the core's
+    set x [expr {[dbu [$box xMin]] + $flow(macro_halo)}]
+    set y [row_floor [expr {[dbu [$box yMin]] - $flow(macro_halo) - $row}]]
+    set step 1
+  } elseif {[dbu [$box xMin]] - $core_lx > $flow(macro_halo) + $gate_width} {
     # in the channel, against the halo, on the pin's row
     set x [expr {[dbu [$box xMin]] - $flow(macro_halo) - $gate_width}]
     set y [row_floor [dbu [$pin yMin]]]

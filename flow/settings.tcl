@@ -54,22 +54,14 @@ set flow(synth_dont_use) {
 set flow(utilization) 0.44
 set flow(utilization_tolerance) 0.02
 set flow(aspect_ratio) 1.6
-# Frozen outline: a core of 3164.34 x 1977.44 um (6.26 mm2, 1.60:1) in a
-# die of 3184.58 x 2102.56 um, sized for 44% from the netlist of f8492a9
-set flow(core_sites) 6879
-set flow(core_rows) 727
 # Allowance for clock tree, repair and scan growth, as a share of the netlist's cell area
 set flow(growth_allowance) 0.15
 set flow(die_margin) 10.0
 set flow(write_channel) 50.0
 set flow(macro_spacing) 60.0
 set flow(macro_halo) 4.0
-# ROWS + 1 line banks, with ROWS = 7 from the trial synthesis
-set flow(bank_count) 8
 # The middle band holds the datapath, at least this high
 set flow(least_band) 700.0
-# A west bank, where ROWS is 8, sits this far above the middle of the band
-set flow(bank0_lift) 100.0
 # SRAM upper edges sit this far above a multiple of the grid step
 set flow(macro_edge_step) 6.9
 set flow(macro_edge_offset) 0.8
@@ -81,8 +73,6 @@ set flow(pin_edges) {
   {px_* bypass_out*} right
   {apb_* pclk clk rst_n presetn scan_* test_mode} bottom
 }
-# The pins of release 1.0, by edge and order
-set flow(pin_order_file) doc/malanga_ewa.pins
 set flow(pin_layer_horizontal) met3
 set flow(pin_layer_vertical) met2
 set flow(min_routing_layer) met1
@@ -161,3 +151,9 @@ set flow(view_corners) [dict create \
   slow [list ss_100C_1v60 $flow(slow_lib)] \
   typical [list tt_025C_1v80 $flow(cell_lib_dir)/sky130_fd_sc_hd__tt_025C_1v80.lib] \
   fast [list ff_n40C_1v95 $flow(fast_lib)]]
+
+# The level's own settings: banks, outline and pins
+if {![info exists ::env(FLOW_LEVEL)]} {
+  error "FLOW_LEVEL names no level"
+}
+source flow/levels/$::env(FLOW_LEVEL).tcl

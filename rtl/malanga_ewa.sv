@@ -1,6 +1,12 @@
 // Malanga-EWA elliptical weighted-average prefilter
+
+// Rows of the window: 7 for malanga_ewa, 8 for the nine-bank derivative
+`ifndef EWA_ROWS
+`define EWA_ROWS 7
+`endif
+
 module malanga_ewa #(
-  parameter int ROWS = 7
+  parameter int ROWS = `EWA_ROWS
 ) (
   // core clock and reset
   input  logic        clk,

@@ -38,7 +38,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set out [open $::env(PIN_ORDER_FILE) w]
-puts $out "# malanga_ewa pin order, written by scripts/pin_order.tcl from the final layout: edge, order, pin, x um, y um, layer"
+puts $out "# $::env(PIN_ORDER_NAME) pin order, written by scripts/pin_order.tcl from the final layout: edge, order, pin, x um, y um, layer"
 puts $out [format "# die %.3f x %.3f um" [expr {[$die dx] / double($unit)}] [expr {[$die dy] / double($unit)}]]
 foreach edge {north west east south} {
   set order 0

@@ -1,15 +1,15 @@
 # Power of a saved layout stage at the workload's activity (make power-report POWER_STAGE=final)
 
 POWER_STAGE ?= 8_clock_tree
-POWER_DIR ?= build/power/$(POWER_STAGE)
+POWER_DIR ?= $(BUILD_DIR)/power/$(POWER_STAGE)
 POWER_THREADS ?= 4
 
 ifeq ($(POWER_STAGE),final)
-POWER_ODB ?= $(FINAL_DIR)/$(DESIGN).odb
+POWER_ODB ?= $(FINAL_DIR)/$(LEVEL).odb
 else
 POWER_ODB ?= $(BUILD_DIR)/$(POWER_STAGE).odb
 endif
-POWER_SPEF ?= $(FINAL_DIR)/$(DESIGN)_typical.spef
+POWER_SPEF ?= $(FINAL_DIR)/$(LEVEL)_typical.spef
 POWER_SRAM_LIB ?= $(SRAM_LIB)
 # Typical Liberty and wire RC of the flow's settings, unless named here
 POWER_CELL_LIB ?=
@@ -24,7 +24,7 @@ POWER_RUN := +test=workload +seed=1 +period_ns=12.35
 POWER_SCOPE := $(BENCH_TOP)/dut
 
 # Activity of the final layout, which the drop report reads
-POWER_FINAL_DIR := build/power/final
+POWER_FINAL_DIR := $(BUILD_DIR)/power/final
 POWER_FINAL_SAIF := $(POWER_FINAL_DIR)/workload.saif
 
 .PHONY: power-report power-activity power-final-activity test-power-gate-check
@@ -42,7 +42,7 @@ $(POWER_LOGIC): $(POWER_NETLIST)
 $(POWER_PROGRAM): $(POWER_LOGIC) $(BENCH_TB) scripts/activity_dump.sv
 	@echo "power: simulation of $(POWER_STAGE)"
 	@$(call build_activity_simulation,$(BENCH_TOP),$(POWER_SIMULATION),$(POWER_THREADS), \
-	  $(BENCH_CELL_OPTIONS) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(POWER_LOGIC) tb/malanga_ewa_tb.sv \
+	  $(addprefix -D,$(LEVEL_BENCH_DEFINES)) $(BENCH_CELL_OPTIONS) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(POWER_LOGIC) tb/malanga_ewa_tb.sv \
 	  scripts/activity_dump.sv) > $(POWER_DIR)/simulation.log 2>&1 \
 	  || { tail -30 $(POWER_DIR)/simulation.log; exit 1; }
 
@@ -59,7 +59,7 @@ power-activity: $(POWER_SAIF)
 
 power-final-activity:
 	@$(MAKE) --no-print-directory power-activity POWER_STAGE=final POWER_DIR=$(POWER_FINAL_DIR) \
-	  POWER_ODB=$(FINAL_DIR)/$(DESIGN).odb
+	  POWER_ODB=$(FINAL_DIR)/$(LEVEL).odb
 
 # $(call power_report,DIR,SAIF): the per-instance table and the summary in DIR
 define power_report

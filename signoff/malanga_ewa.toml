@@ -1,5 +1,9 @@
 # Malanga-EWA, level malanga_ewa: release 1.1 on the updated kit
 include = ["signoff/malanga_ewa.limits.toml", "signoff/malanga_ewa_design.toml"]
+design = "design.json"
+
+[vars]
+level = "malanga_ewa"
 
 [files]
 synth = "build/malanga_ewa/1_synth.v"

@@ -1,6 +1,4 @@
 # Malanga-EWA: the design's part of the sign-off
-design = "design.json"
-
 # modes
 [[mode]]
 name = "func"
@@ -17,7 +15,7 @@ sdc = ["constraints/clocks_shift.sdc", "constraints/case_shift.sdc", "constraint
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 # the kit's LEF with a gate area on each input pin, so that antennas into the banks are judged
-lef = "build/malanga_ewa/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/$level/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]

@@ -1,0 +1,14 @@
+# Level malanga_ewa_r8: ROWS 8, nine line banks
+
+set flow(bank_count) 9
+
+# Frozen outline: a core of 3348.34 x 2091.68 um (7.00 mm2, 1.60:1) in a
+# die of 3368.58 x 2216.80 um, sized for 44% from the synthesized netlist
+set flow(core_sites) 7279
+set flow(core_rows) 769
+
+# The ninth bank sits at the west end of the band, this far above its middle
+set flow(bank0_lift) 100.0
+
+# Designed pin order, for the neighbors
+set flow(pin_order_file) doc/malanga_ewa_r8.pins
