@@ -9,9 +9,10 @@ EQUIVALENCE_CLOCKS := $(shell python3 -c "import json; print(', '.join(repr(cloc
 # the chains.
 EQUIVALENCE_REMOVED_PORTS ?= scan_out
 
-# $(call check_equivalence,NETLIST,FOLDER,VERDICT,HINTS)
+# $(call check_equivalence,NETLIST,FOLDER,VERDICT,HINTS[,RTL])
 # VERDICT is "equal" for a proof of equivalence, or "different" for a test
-# that must end in a proof of a difference. No answer within the budget
+# that must end in a proof of a difference. RTL, the level's own files
+# by default, may name another release's. No answer within the budget
 # (exit 2) fails either way. The tool refuses inputs in its working folder
 # and paths through a link, so it runs in the real FOLDER with the inputs
 # one level down.
@@ -20,7 +21,7 @@ define check_equivalence
 	@mkdir -p $(2)/inputs
 	@$(SYNTHESIS_TOOL) ref --top $(DESIGN) --lib $(EQUIVALENCE_CELL_LIB) --lib $(SRAM_LIB) \
 	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) $(LEVEL_DEFINE_OPTIONS) --findings $(2)/inputs/reference.findings \
-	  -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
+	  -o $(2)/inputs/reference.v $(or $(5),$(RTL_FILES)) > $(2)/reference.log 2>&1 \
 	  || { tail -20 $(2)/reference.log; exit 1; }
 	@cp $(1) $(2)/inputs/netlist.v
 	@sed -e "s|@TOP@|$(DESIGN)|" \
