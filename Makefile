@@ -42,6 +42,7 @@ ifeq ($(RTL_FILES),)
 $(error $(LEVEL_DESCRIPTION) names no RTL files)
 endif
 LEVEL_DEFINE_OPTIONS := $(addprefix -D,$(LEVEL_DEFINES))
+LEVEL_ROWS := $(or $(patsubst EWA_ROWS=%,%,$(filter EWA_ROWS=%,$(LEVEL_DEFINES))),7)
 export FLOW_LEVEL := $(LEVEL)
 
 # Test folders of the level
@@ -268,7 +269,7 @@ define handoff_reports
 	  kind=$${run%%:*}; corner=$${run##*:}; mode=$${run#*:}; mode=$${mode%:*}; \
 	  if [ $$mode = shift ]; then sdc="$(SDC_SHIFT)"; else sdc="$(SDC_FUNC)"; fi; \
 	  echo "reports: $$kind $$mode $$corner"; \
-	  FLOW_THREADS=$(THREADS) REPORT_FINAL_DIR=$(1) REPORT_TOP=$(DESIGN) REPORT_NAME=$(LEVEL) REPORT_LIB_DIR=$(2) \
+	  FLOW_THREADS=$(THREADS) REPORT_FINAL_DIR=$(1) REPORT_NAME=$(LEVEL) REPORT_LIB_DIR=$(2) \
 	  REPORT_SRAM_LIB=$(SRAM_LIB) REPORT_SDC="$$sdc" REPORT_KIND=$$kind REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	  REPORT_SAIF=$(POWER_FINAL_SAIF) REPORT_SCOPE=$(POWER_SCOPE) \
 	    $(RUN_LAYOUT) scripts/handoff_reports.tcl > $(3)/reports_$${kind}_$${mode}_$${corner}.log 2>&1 \
@@ -285,7 +286,7 @@ reports: final
 # banks, capture flops and other flops, and each bank's gated port clocks
 clock-arrivals: final
 	@for corner in slow fast; do \
-	  ARRIVALS_CORNER=$$corner ARRIVALS_FINAL_DIR=$(FINAL_DIR) ARRIVALS_SRAM_LIB=$(SRAM_LIB) ARRIVALS_SDC="$(SDC_FUNC)" \
+	  ARRIVALS_CORNER=$$corner ARRIVALS_NAME=$(LEVEL) ARRIVALS_FINAL_DIR=$(FINAL_DIR) ARRIVALS_SRAM_LIB=$(SRAM_LIB) ARRIVALS_SDC="$(SDC_FUNC)" \
 	    $(RUN_LAYOUT) scripts/clock_arrivals.tcl > $(LOGS)/clock_arrivals_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/clock_arrivals_$$corner.log; exit 1; }; \
 	  sed -n '/^clk arrivals/,$$p' $(LOGS)/clock_arrivals_$$corner.log | tee $(REPORTS)/clock_arrivals_$$corner.rpt; \
@@ -329,19 +330,30 @@ test-floorplan-check: place
 	  tail -20 $(LOGS)/flipped_macro.log; exit 1; }
 	@echo "floorplan check failed on the flipped macro, as it must"
 
-# The whole sign-off, followed by the project's own checks of what the
-# command does not measure: floorplan and utilization of the final layout,
-# pin order, supplies, equivalence, four-state reset and scan shift
-# simulations and banned cells. A failure of one part does not stop the
-# others.
+# The whole sign-off of each level in turn, each followed by the project's
+# own checks of what the command does not measure: floorplan and
+# utilization of the final layout, pin order, supplies, equivalence,
+# four-state reset and scan shift simulations and banned cells, and for
+# malanga_ewa its ports against release 1.0 and its netlist against
+# release 1.1.1. A failure of one part does not stop the others.
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
+SIGNOFF_OWN_CHECKS := check-final-floorplan check-pin-order test-pin-order-check check-supply check-equivalence \
+                      check-reset check-scan-shift check-banned \
+                      $(if $(filter malanga_ewa,$(LEVEL)),check-port-trace check-release-equivalence)
 
-signoff: handoff
+.PHONY: signoff-level
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: handoff
 	@status=0; \
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-final-floorplan check-pin-order test-pin-order-check check-supply \
-	  check-equivalence check-reset check-scan-shift check-banned check-port-trace || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # The committed pin order against the one that a final layout gives

@@ -1,7 +1,12 @@
 # Continuous integration
 
-CI_DIR ?= build/ci
-CI_STEPS := model function port-trace scenario-faults place floorplan equivalence kit signoff-early reset scan-shift
+CI_ROOT ?= build/ci
+CI_DIR ?= $(CI_ROOT)/$(LEVEL)
+CI_STEPS_malanga_ewa := model function cases port-trace scenario-faults place floorplan equivalence kit signoff-early \
+                        reset scan-shift
+CI_STEPS_malanga_ewa_r8 := model function cases scenario-faults place floorplan equivalence kit signoff-early \
+                           reset scan-shift
+CI_STEPS := $(CI_STEPS_$(LEVEL))
 
 include tools/equivalence.mk
 
@@ -11,51 +16,83 @@ PLACED_NETLIST = $(BUILD_DIR)/7_detail_place.v
 FUNCTIONAL_NETLIST = $(BUILD_DIR)/7_detail_place_functional.v
 SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: ci ci-model ci-function ci-port-trace ci-scenario-faults ci-place ci-floorplan ci-equivalence ci-kit ci-signoff-early ci-reset ci-scan-shift \
-        placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check \
+.PHONY: ci ci-level ci-model ci-function ci-cases ci-port-trace ci-scenario-faults ci-place ci-floorplan ci-equivalence ci-kit \
+        ci-signoff-early ci-reset ci-scan-shift \
+        placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check check-release-equivalence \
         check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
-# Every step runs in its own make, in the build folder CI_DIR. The sign-off
-# command's function checks take the longest and need none of the layout,
-# so they run beside the other steps, which go in order until the first
-# failure. The count waits for both. The updated kit, which both read, is
-# written first.
-CI_FUNCTION_THREADS ?= 7
+# The two levels run side by side, each in its own build folder under
+# CI_ROOT and with its own share of the threads. The updated kit, which
+# both read, is written first. The count adds up both.
+CI_LEVEL_THREADS ?= 3
+CI_FUNCTION_THREADS ?= 4
 
 ci:
+	@mkdir -p $(CI_ROOT)
+	@rm -f $(CI_ROOT)/summary.txt $(addprefix $(CI_ROOT)/,$(addsuffix /summary.txt,$(LEVELS)))
+	@$(MAKE) --no-print-directory kit-update
+	@start=$$(date +%s); \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory ci-level LEVEL=$$level > $(CI_ROOT)/$$level.log 2>&1 & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for level in $(LEVELS); do \
+	  echo "ci: level $$level"; \
+	  cat $(CI_ROOT)/$$level.log; \
+	  if [ -f $(CI_ROOT)/$$level/summary.txt ]; then \
+	    read level_passed _ level_failed _ < $(CI_ROOT)/$$level/summary.txt; \
+	  else \
+	    level_passed=0; level_failed=1; \
+	  fi; \
+	  passed=$$((passed + level_passed)); failed=$$((failed + level_failed)); \
+	done; \
+	echo "ci: both levels in $$(($$(date +%s) - start)) s"; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_ROOT)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# One level. Every step runs in its own make, in the build folder CI_DIR.
+# The sign-off command's function checks take the longest and need none
+# of the layout, so they run beside the other steps, which go in order
+# until the first failure. The count waits for both.
+ci-level:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/summary.txt
-	@$(MAKE) --no-print-directory kit-update
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-function BUILD_DIR=$(CI_DIR) THREADS=$(CI_FUNCTION_THREADS) \
 	  > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
 	passed=0; failed=0; left="$(filter-out function,$(CI_STEPS))"; \
 	for step in $(filter-out function,$(CI_STEPS)); do \
 	  left=$${left#$$step}; left=$${left# }; \
-	  echo "ci: $$step"; \
+	  echo "ci $(LEVEL): $$step"; \
 	  step_start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step BUILD_DIR=$(CI_DIR); then \
+	  if $(MAKE) --no-print-directory ci-$$step BUILD_DIR=$(CI_DIR) THREADS=$(CI_LEVEL_THREADS) \
+	      BENCH_JOBS=$(CI_LEVEL_THREADS); then \
 	    passed=$$((passed + 1)); \
-	    echo "ci: $$step passed in $$(($$(date +%s) - step_start)) s"; \
+	    echo "ci $(LEVEL): $$step passed in $$(($$(date +%s) - step_start)) s"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "ci: $$step FAILED after $$(($$(date +%s) - step_start)) s"; \
+	    echo "ci $(LEVEL): $$step FAILED after $$(($$(date +%s) - step_start)) s"; \
 	    break; \
 	  fi; \
 	done; \
-	if [ -n "$$left" ] && [ $$failed -gt 0 ]; then echo "ci: not run: $$left"; fi; \
-	echo "ci: function (lock, design, bench, coverage, mutants), beside the steps above"; \
+	if [ -n "$$left" ] && [ $$failed -gt 0 ]; then echo "ci $(LEVEL): not run: $$left"; fi; \
+	echo "ci $(LEVEL): function (lock, design, bench, coverage, mutants), beside the steps above"; \
 	if wait $$function_pid; then \
 	  passed=$$((passed + 1)); \
 	  cat $(CI_DIR)/function.log; \
-	  echo "ci: function passed, $$(($$(date +%s) - start)) s from the start"; \
+	  echo "ci $(LEVEL): function passed, $$(($$(date +%s) - start)) s from the start"; \
 	else \
 	  failed=$$((failed + 1)); \
 	  cat $(CI_DIR)/function.log; \
-	  echo "ci: function FAILED, $$(($$(date +%s) - start)) s from the start"; \
+	  echo "ci $(LEVEL): function FAILED, $$(($$(date +%s) - start)) s from the start"; \
 	fi; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
+
+# Each level's data regenerated equals the committed data, and a bench
+# built at one level refuses the other level's data
+ci-cases: check-cases test-cases-check test-level-check
 
 # Ports cycle for cycle as in release 1.0 on every bench run, and the
 # comparison's failing case
@@ -67,7 +104,7 @@ ci-scenario-faults: check-scenario-faults test-scenario-faults-check
 
 # Model
 ci-model:
-	python3 model/tests/run_all.py
+	EWA_ROWS=$(LEVEL_ROWS) python3 model/tests/run_all.py
 
 # Design description, testbench, coverage and mutants on the RTL
 # The sign-off configuration's corners read the updated kit
@@ -80,8 +117,9 @@ ci-place: place check-supply test-supply-check
 # Floorplan and scan targets of the placed design
 ci-floorplan: check-floorplan test-floorplan-check
 
-# Placed netlist against the RTL
-ci-equivalence: check-equivalence test-equivalence-check
+# Placed netlist against the RTL, and for malanga_ewa the synthesized
+# netlist against release 1.1.1's RTL
+ci-equivalence: check-equivalence test-equivalence-check $(if $(filter malanga_ewa,$(LEVEL)),check-release-equivalence)
 
 # Constraints and taps of the placed design
 ci-signoff-early: place
@@ -128,6 +166,22 @@ placed-netlist: place
 # Equivalence
 check-equivalence: placed-netlist
 	$(call check_equivalence,$(FUNCTIONAL_NETLIST),$(BUILD_DIR)/equivalence,equal,$(BUILD_DIR)/synth_stages)
+
+# malanga_ewa's synthesized netlist against release 1.1.1's RTL, taken
+# from git by its commit
+EQUIVALENCE_RELEASE := 61b365e
+EQUIVALENCE_RELEASE_DIR := $(BUILD_DIR)/release_$(EQUIVALENCE_RELEASE)
+
+check-release-equivalence: synth
+	@[ "$(LEVEL)" = malanga_ewa ] || { echo "release equivalence: $(LEVEL) has no earlier release"; exit 1; }
+	@git rev-parse -q --verify '$(EQUIVALENCE_RELEASE)^{commit}' > /dev/null \
+	  || { echo "release equivalence: $(EQUIVALENCE_RELEASE) is not in this repository"; exit 1; }
+	@rm -rf $(EQUIVALENCE_RELEASE_DIR)
+	@mkdir -p $(EQUIVALENCE_RELEASE_DIR)
+	@git archive $(EQUIVALENCE_RELEASE) rtl design.json | tar -x -C $(EQUIVALENCE_RELEASE_DIR)
+	$(call check_equivalence,$(NETLIST),$(BUILD_DIR)/release_equivalence,equal,$(BUILD_DIR)/synth_stages,$(addprefix \
+	  $(EQUIVALENCE_RELEASE_DIR)/,$(shell git show $(EQUIVALENCE_RELEASE):design.json \
+	  | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")))
 
 # The placed netlist with its first nand2 turned into a nor2 must be found different
 test-equivalence-check: placed-netlist

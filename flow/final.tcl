@@ -6,22 +6,22 @@ load_checkpoint $::env(FLOW_INPUT)
 
 set reports $::env(FLOW_REPORTS)
 set final $::env(FLOW_FINAL_DIR)
-set top $::env(FLOW_TOP)
+set name $::env(FLOW_NAME)
 file mkdir $final
 
 # Extraction drops the router's patches from the database, so the layout
 # is written first.
-save_checkpoint $final/$top.odb $final/$top.def
-write_verilog -remove_cells [concat $flow(fill_cells) $flow(tap_cell)] $final/$top.v
+save_checkpoint $final/$name.odb $final/$name.def
+write_verilog -remove_cells [concat $flow(fill_cells) $flow(tap_cell)] $final/$name.v
 
 # One SPEF for each corner, from its own extraction rules
 dict for {corner rules} $flow(extraction_rules) {
   extract_parasitics -ext_model_file $rules
-  write_spef $final/${top}_$corner.spef
+  write_spef $final/${name}_$corner.spef
 }
 dict for {corner rules} $flow(extraction_rules) {
   if {[dict exists $flow(corners) $corner]} {
-    read_spef -corner $corner $final/${top}_$corner.spef
+    read_spef -corner $corner $final/${name}_$corner.spef
   }
 }
 

@@ -57,6 +57,27 @@ foreach bank [find_banks] {
 }
 puts "global place: [llength $capture] read capture cells beside their SRAM pins"
 
+# Units held to a region of the band, where the level names one
+if {[info exists flow(region_units)]} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block east_band]
+  lassign $flow(region_box) x0 y0 x1 y1
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  $region setRegionType $flow(region_type)
+  set group [odb::dbGroup_create $region east_band]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach unit $flow(region_units) {
+      if {[string match "$unit.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "global place: $members cells of $flow(region_units) held to $flow(region_box)"
+}
+
 global_placement -density $flow(place_density) -random_seed $flow(place_seed) -timing_driven
 
 foreach cell $capture {

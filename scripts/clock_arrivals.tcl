@@ -7,12 +7,12 @@ lassign [dict get $flow(view_corners) $corner] corner_name cell_lib
 
 read_liberty $cell_lib
 read_liberty $::env(ARRIVALS_SRAM_LIB)
-read_db $final/malanga_ewa.odb
+read_db $final/$::env(ARRIVALS_NAME).odb
 set ::clock_tree_built 1
 foreach sdc $::env(ARRIVALS_SDC) {
   read_sdc $sdc
 }
-read_spef $final/malanga_ewa_$corner.spef
+read_spef $final/$::env(ARRIVALS_NAME)_$corner.spef
 
 proc spread {label pins} {
   set times [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]

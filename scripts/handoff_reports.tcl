@@ -5,7 +5,7 @@ source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set final $::env(REPORT_FINAL_DIR)
-set top $::env(REPORT_TOP)
+set stem $::env(REPORT_NAME)
 set kind $::env(REPORT_KIND)
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
@@ -17,12 +17,12 @@ set cell_lib $::env(REPORT_LIB_DIR)/[file tail $kit_lib]
 # One corner alone in the session, as the sign-off times it
 read_liberty $cell_lib
 read_liberty $::env(REPORT_SRAM_LIB)
-read_db $final/$top.odb
+read_db $final/$stem.odb
 set ::clock_tree_built 1
 foreach sdc $::env(REPORT_SDC) {
   read_sdc $sdc
 }
-read_spef $final/${top}_$corner.spef
+read_spef $final/${stem}_$corner.spef
 
 set summary [open $out/summary.rpt a]
 
@@ -30,7 +30,7 @@ if {$kind eq "timing"} {
   set name ${mode}_$corner_name
   # Each mode's constraints, with the port budgets resolved against the tree
   if {$corner eq "slow"} {
-    write_sdc $final/${top}_$mode.sdc
+    write_sdc $final/${stem}_$mode.sdc
   }
   report_checks -path_delay max -group_path_count 20 -sort_by_slack \
     -fields {slew cap input_pins fanout} -digits 3 > $out/setup_$name.rpt

@@ -12,3 +12,9 @@ set flow(bank0_lift) 100.0
 
 # Designed pin order, for the neighbors
 set flow(pin_order_file) doc/malanga_ewa_r8.pins
+
+# The normalizer and the pixel FIFO in the east of the band, towards the
+# pixel pins
+set flow(region_units) {u_normalizer u_pixel_fifo}
+set flow(region_box) {2250.0 500.0 3340.0 1720.0}
+set flow(region_type) INCLUSIVE
