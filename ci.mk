@@ -19,7 +19,7 @@ SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 .PHONY: ci ci-level ci-model ci-function ci-cases ci-port-trace ci-scenario-faults ci-place ci-floorplan ci-equivalence ci-kit \
         ci-signoff-early ci-reset ci-scan-shift \
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check check-release-equivalence \
-        check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
+        test-release-equivalence-check check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
 # The two levels run side by side, each in its own build folder under
 # CI_ROOT and with its own share of the threads. The updated kit, which
@@ -119,7 +119,8 @@ ci-floorplan: check-floorplan test-floorplan-check
 
 # Placed netlist against the RTL, and for malanga_ewa the synthesized
 # netlist against release 1.1.1's RTL
-ci-equivalence: check-equivalence test-equivalence-check $(if $(filter malanga_ewa,$(LEVEL)),check-release-equivalence)
+ci-equivalence: check-equivalence test-equivalence-check \
+                $(if $(filter malanga_ewa,$(LEVEL)),check-release-equivalence test-release-equivalence-check)
 
 # Constraints and taps of the placed design
 ci-signoff-early: place
@@ -171,7 +172,12 @@ check-equivalence: placed-netlist
 # from git by its commit
 EQUIVALENCE_RELEASE := 61b365e
 EQUIVALENCE_RELEASE_DIR := $(BUILD_DIR)/release_$(EQUIVALENCE_RELEASE)
+EQUIVALENCE_RELEASE_FILES = $(shell git show $(EQUIVALENCE_RELEASE):design.json \
+                              | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
 
+# The synthesized netlist ties the scan outputs low, as the RTL does, so
+# both keep them
+check-release-equivalence: EQUIVALENCE_REMOVED_PORTS :=
 check-release-equivalence: synth
 	@[ "$(LEVEL)" = malanga_ewa ] || { echo "release equivalence: $(LEVEL) has no earlier release"; exit 1; }
 	@git rev-parse -q --verify '$(EQUIVALENCE_RELEASE)^{commit}' > /dev/null \
@@ -180,8 +186,17 @@ check-release-equivalence: synth
 	@mkdir -p $(EQUIVALENCE_RELEASE_DIR)
 	@git archive $(EQUIVALENCE_RELEASE) rtl design.json | tar -x -C $(EQUIVALENCE_RELEASE_DIR)
 	$(call check_equivalence,$(NETLIST),$(BUILD_DIR)/release_equivalence,equal,$(BUILD_DIR)/synth_stages,$(addprefix \
-	  $(EQUIVALENCE_RELEASE_DIR)/,$(shell git show $(EQUIVALENCE_RELEASE):design.json \
-	  | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")))
+	  $(EQUIVALENCE_RELEASE_DIR)/,$(EQUIVALENCE_RELEASE_FILES)))
+
+# The synthesized netlist with its first nand2 turned into a nor2 must be
+# found different from release 1.1.1's RTL
+test-release-equivalence-check: EQUIVALENCE_REMOVED_PORTS :=
+test-release-equivalence-check: check-release-equivalence
+	@sed '0,/^ *sky130_fd_sc_hd__nand2_1 /s//  sky130_fd_sc_hd__nor2_1 /' $(NETLIST) > $(BUILD_DIR)/release_swapped_gate.v
+	@[ "`diff $(NETLIST) $(BUILD_DIR)/release_swapped_gate.v | grep -c '^>'`" = 1 ] \
+	  || { echo "no nand2 to swap in $(NETLIST)"; exit 1; }
+	$(call check_equivalence,$(BUILD_DIR)/release_swapped_gate.v,$(BUILD_DIR)/release_equivalence_swapped,different,$(BUILD_DIR)/synth_stages,$(addprefix \
+	  $(EQUIVALENCE_RELEASE_DIR)/,$(EQUIVALENCE_RELEASE_FILES)))
 
 # The placed netlist with its first nand2 turned into a nor2 must be found different
 test-equivalence-check: placed-netlist
