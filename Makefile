@@ -310,9 +310,12 @@ route-picture: final
 	  PICTURE_RESOLUTION=2.5 PICTURE_NETS=1 openroad -gui -exit flow/picture.tcl >> $(LOGS)/route_picture.log 2>&1
 
 # The README's picture of the final layout: routing layers and macros
+LAYOUT_PICTURE_malanga_ewa := doc/layout.png
+LAYOUT_PICTURE_malanga_ewa_r8 := doc/layout_r8.png
+
 layout-picture: gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_DIR)/$(LEVEL).gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=doc/layout.png > $(LOGS)/layout_picture.log 2>&1
+	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=$(LAYOUT_PICTURE_$(LEVEL)) > $(LOGS)/layout_picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = CHECK_DEF=$(1) openroad -no_splash -exit scripts/check_floorplan.tcl

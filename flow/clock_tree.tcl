@@ -8,6 +8,17 @@ set reports $::env(FLOW_REPORTS)
 set_dont_use $flow(dont_use)
 set_placement_padding -masters $flow(tie_cell) -left 1 -right 1
 
+# Placement regions have done their work by now. The tree builder
+# balances a gated branch inside one poorly (666 ps of skew at 8 rows,
+# against 40 without the region), so they go before it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Trees
 # The SRAM clock pins are sinks like any register's, so each bank is
 # balanced against the flops that capture its read data. The skew bound

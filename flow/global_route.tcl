@@ -24,6 +24,9 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
+if {[info exists flow(late_slew_margin)]} {
+  repair_design -slew_margin $flow(late_slew_margin) -cap_margin 10
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

@@ -18,3 +18,9 @@ set flow(pin_order_file) doc/malanga_ewa_r8.pins
 set flow(region_units) {u_normalizer u_pixel_fifo}
 set flow(region_box) {2250.0 500.0 3340.0 1720.0}
 set flow(region_type) INCLUSIVE
+
+# Setup repair's new buffers can drive more than the slew limit, so the
+# electrical repair runs again after it. The routed estimate reads 15%
+# low on the worst of them (1.40 ns in the flow, 1.57 ns with the
+# sign-off's derates, against 1.50), so its margin is wider.
+set flow(late_slew_margin) 25
