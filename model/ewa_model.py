@@ -15,6 +15,7 @@ Only the standard library is used, so the testbench's case generator can
 import the model anywhere.
 """
 
+import os
 from dataclasses import dataclass
 
 # Status bits
@@ -31,8 +32,12 @@ BLACK_LUMA = 64
 BLACK_CHROMA = 512
 BLACK = BLACK_CHROMA << 10 | BLACK_LUMA
 
-# rows walked in parallel, the RTL's ROWS, and so the lines in the window
-ROWS = 7
+# Rows walked in parallel, the RTL's ROWS, and so the lines in the window.
+# It is read once, here, because the window, the register defaults and the
+# callers' own figures all derive from it: set EWA_ROWS before the import.
+ROWS = int(os.environ.get("EWA_ROWS", "7"))
+if not 6 <= ROWS <= 8:
+    raise ValueError(f"EWA_ROWS is {ROWS}, the block walks 6 to 8 rows")
 WINDOW_LINES = ROWS
 CHROMA_BASE = 256
 COEFFICIENT_MAX = 16383

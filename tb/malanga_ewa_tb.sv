@@ -1,6 +1,14 @@
 `timescale 1ns/1ps
 // Self-checking top-level testbench of malanga_ewa
+
+// Rows of the design under test, from the same define as the RTL's
+`ifndef EWA_ROWS
+`define EWA_ROWS 7
+`endif
+
 module malanga_ewa_tb;
+
+  localparam int ROWS = `EWA_ROWS;
 
   localparam int MAX_FOOTPRINTS = 4096;
   localparam int MAX_WORDS = 32768;
@@ -137,7 +145,9 @@ module malanga_ewa_tb;
   logic [63:0]  admission_reset_mem [MAX_FOOTPRINTS];
 
   string   test_name;
+  string   case_root;
   string   case_dir;
+  logic [31:0] data_rows [1];
   int      seed = 0;
   realtime period_ns;
   int      footprint_count = 0;
@@ -246,19 +256,30 @@ module malanga_ewa_tb;
     forever #10 pclk = ~pclk;
   end
 
-  // load the run
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  // The data's level, in its rows.hex, must be the design's, or every run
+  // would compare the pixels of another window.
+  task automatic check_data_level(output bit level_matches);
+    int rows_file;
+    level_matches = 0;
+    rows_file = $fopen({case_root, "/rows.hex"}, "r");
+    if (rows_file == 0) begin
+      fatal($sformatf("no %s/rows.hex, so the run data has no level (the design has ROWS %0d)",
+                      case_root, ROWS));
+      return;
     end
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    $fclose(rows_file);
+    data_rows[0] = 'x;
+    $readmemh({case_root, "/rows.hex"}, data_rows);
+    if (data_rows[0] !== 32'(ROWS)) begin
+      fatal($sformatf("run data in %s is for ROWS %0d, the design has ROWS %0d", case_root,
+                      data_rows[0], ROWS));
+      return;
     end
-    if (!$value$plusargs("cases=%s", case_dir)) begin
-      case_dir = "tests/cases";
-    end
-    case_dir = {case_dir, "/", test_name, "/"};
+    level_matches = 1;
+  endtask
+
+  // run data and parameters
+  task automatic load_run();
     foreach (params[i]) params[i] = '0;
     $readmemh({case_dir, "params.hex"}, params);
     $readmemh({case_dir, "footprints.hex"}, footprint_mem);
@@ -287,14 +308,34 @@ module malanga_ewa_tb;
       event_begin[i] = NEVER;
       event_done[i] = NEVER;
     end
-    $display("run %s, seed %0d, %0d footprints, %0d line words", test_name, seed,
-             footprint_count, word_count);
+    $display("run %s, seed %0d, ROWS %0d, data %s, %0d footprints, %0d line words", test_name, seed,
+             ROWS, case_root, footprint_count, word_count);
     if (footprint_count == 0 || footprint_count > MAX_FOOTPRINTS || word_count > MAX_WORDS) begin
       fatal($sformatf("run data missing or too large in %s", case_dir));
     end else if ($isunknown(admission_mem[footprint_count - 1])) begin
       fatal($sformatf("admission bounds missing in %s", case_dir));
     end
     loaded = 1;
+  endtask
+
+  // load the run
+  initial begin
+    bit level_matches;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = ROWS == 7 ? "tests/cases" : $sformatf("tests/cases/r%0d", ROWS);
+    end
+    case_dir = {case_root, "/", test_name, "/"};
+    check_data_level(level_matches);
+    if (level_matches) begin
+      load_run();
+    end
   end
 
   // cycle count and watchdog

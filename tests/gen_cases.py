@@ -1,19 +1,27 @@
 #!/usr/bin/env python3
 """Stimulus and expected pixels of the testbench runs, from the reference model.
 
-Each run gets a folder tests/cases/RUN/ of $readmemh files that the testbench
+Each run gets a folder RUN/ of $readmemh files that the testbench
 (tb/malanga_ewa_tb.sv) reads with +test=RUN. Run from the project root:
 
-    python3 tests/gen_cases.py [RUN ...]
+    python3 tests/gen_cases.py [--rows N] [--out DIR] [RUN ...]
 
-Without names it writes every run of the table below. The data of the
-workload run is the specification's and stays as it is: its builder is kept
-so that the model's checks still run on it (python3 tests/gen_cases.py
-workload rewrites the same files).
+Without names it writes every run of the table below. One process writes the
+data of one level: --rows sets the model's ROWS before the model is imported,
+7 (malanga_ewa, into tests/cases) by default or 8 (malanga_ewa_r8, into
+tests/cases/r8). DIR/rows.hex holds ROWS, so that the testbench can refuse
+data of the other level. The data of the workload run at 7 rows is the
+specification's and stays as it is: its builder is kept so that the model's
+checks still run on it (python3 tests/gen_cases.py workload rewrites the same
+files).
 
 Besides the pixels, every run checks at each acceptance that the line link has
 delivered every line that the footprint needs and at most one line more
 (admission.hex), because the window moves on demand only.
+
+A scenario whose purpose rests on the size of the window checks that purpose
+through the model as it is built, and generation fails when the scenario no
+longer tests it at the level's ROWS.
 
 Runs and the review findings they cover:
 
@@ -26,15 +34,16 @@ Runs and the review findings they cover:
                   flat red; Cr with the Cb ellipse on a flat Cr field
     scan          R1 1:1 with the line source a line ahead and 2x vertical zoom
                   with the line source always valid; rows test direction;
-                  one-row footprints on the oldest line while the next one pulls
-                  in a new line
+                  R5 one-row footprints on the oldest line L while the next one
+                  pulls in line L + ROWS, so the window waits for the reader
     late_lines    R2 latency with lines arriving late (latency monitor on every
                   pixel); R5 a line joins the window during every footprint;
                   paired Cr footprints whose luma needs a line below their Cb's
                   chroma rows; chroma rows one line past the luma rows
     rotation      R4 small positive and negative rotations, LATE_ROW read over
-                  APB inside (clear) and beyond (set) the served rotation; a
-                  chroma row just inside its bound that has left the window
+                  APB inside (clear) and beyond (set) the served rotation, the
+                  falling one needing every line of the window; a chroma row
+                  just inside its bound that has left the window
     fields        R3 bottom of a field into the next field, crop with borders on
                   all four sides; R7 pictures pushed off each edge; lines that no
                   footprint needs (pan and crop) never block the next field
@@ -46,7 +55,8 @@ Runs and the review findings they cover:
                   black there, so the pixel shows the outer words
     settings      R10 every setting changed in mid-stream, register map, slave
                   errors, LINE_WORDS changes (0 acting as 256) between fields;
-                  BOX.ROWS above ROWS acting as ROWS; A, B and C saturating;
+                  BOX.ROWS 7 (8 rows) acting as ROWS at 7 rows and filling the
+                  window at 8; A, B and C saturating;
                   APB setup phases without an access phase
     status        R12 each status event raised once, read over APB and cleared;
                   LINE_LENGTH for short, long and cut lines, and for old-field
@@ -59,7 +69,8 @@ Runs and the review findings they cover:
                   pclk cycle after it; APB reset during a configuration load
                   (SD line length, because the reset restores the defaults)
     sd_rotation   R4 at SD size, v falling by ROWS - 4 lines along a 720-sample
-                  line; R1 with the line source sending a word every cycle;
+                  line, which needs every line of the window; R1 with the line
+                  source sending a word every cycle;
                   px_ready held low for exact lengths, so the FIFO fills and
                   admission stops; then, at 4 words a line: (early window) a
                   paired Cr whose own chroma rows reach a line below the pair's,
@@ -78,18 +89,38 @@ R11 (reset synchronizers in scan) is covered by the scan shift simulation and
 R13 by the floorplan check, not by this testbench.
 """
 
+import argparse
 import math
 import os
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+# data folder of each level, by its ROWS
+LEVEL_CASES = {7: os.path.join(ROOT, "tests", "cases"), 8: os.path.join(ROOT, "tests", "cases", "r8")}
+
+
+def parse_arguments(argv):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--rows", type=int, default=7, choices=sorted(LEVEL_CASES),
+                        help="ROWS of the level, 7 by default")
+    parser.add_argument("--out", help="data folder, by default the level's own")
+    parser.add_argument("runs", nargs="*", metavar="RUN")
+    return parser.parse_args(argv)
+
+
+# The model derives its window and register defaults from ROWS at import, so
+# the level is set first.
+if __name__ == "__main__":
+    ARGUMENTS = parse_arguments(sys.argv[1:])
+    os.environ["EWA_ROWS"] = str(ARGUMENTS.rows)
+
 import ewa_model as ewa  # noqa: E402
 
-CASES = os.path.join(ROOT, "tests", "cases")
+CASES = LEVEL_CASES.get(ewa.ROWS)
 HEADER = "// Generated by tests/gen_cases.py, do not edit"
 
 # registers
@@ -482,8 +513,19 @@ class Outcome:
     before_start: list = field(default_factory=list)
 
 
-def simulate(case, switches, mid_reset=False):
-    model = ewa.Model()
+@dataclass
+class Window:
+    """Window lines of a field before and after one acceptance, and the rows that it needed."""
+    field: int
+    before: tuple
+    after: tuple
+    needed: tuple
+
+
+def simulate(case, switches, mid_reset=False, window_lines=ewa.WINDOW_LINES, trace=None):
+    """Model run of the case, with the windows of every acceptance appended to trace if given."""
+    model = ewa.Model(window_lines)
+    field_number = 0
     next_line = 0
     pixels = []
     line_status = [0] * len(case.lines)
@@ -500,6 +542,9 @@ def simulate(case, switches, mid_reset=False):
         settings = case.settings_for(index, switches)
         while True:
             try:
+                if trace is not None:
+                    before = tuple(model.window())
+                    needed = tuple(model.needed_rows(fp, settings))
                 pixel = model.accept(fp, settings)
                 break
             except ewa.WouldWait:
@@ -510,9 +555,50 @@ def simulate(case, switches, mid_reset=False):
                 line_status[next_line] = model.send_line(line.words, line.sof, line.line_words,
                                                          eol=line.eol)
                 next_line += 1
+        if trace is not None:
+            if fp.flags & ewa.FLAG_START_OF_FIELD:
+                field_number += 1
+                before = ()
+            trace.append(Window(field_number, before, tuple(model.window()), needed))
         pixels.append(pixel)
         consumed.append(next_line)
     return Outcome(pixels, line_status, consumed, before_start)
+
+
+def window_trace(case, window_lines=ewa.WINDOW_LINES):
+    """Windows and pixels of the case as built so far, with the settings of its baseline."""
+    trace = []
+    outcome = simulate(case, {}, window_lines=window_lines, trace=trace)
+    return trace, outcome
+
+
+def check_whole_window(case, first, what):
+    """Footprints from first on lose a row in a window one line shorter than the block's.
+
+    A fall of v that a window of WINDOW_LINES - 1 lines would also serve
+    leaves the window's last line untested.
+    """
+    _, outcome = window_trace(case, ewa.WINDOW_LINES - 1)
+    if not any(pixel.status & ewa.STATUS_LATE_ROW for pixel in outcome.pixels[first:]):
+        raise CaseError(f"{what}: footprints {first} to {case.position - 1} keep every row in "
+                        f"a window of {ewa.WINDOW_LINES - 1} lines too")
+
+
+def reader_waits(trace, indices):
+    """Footprints among indices whose window move takes a line that the footprint before still reads.
+
+    The footprint before is still in setup or in its walk when the next one
+    asks for a newer line, so the block must hold the move until its reads
+    of the oldest line are done.
+    """
+    waits = []
+    for index in indices:
+        if index == 0 or trace[index].field != trace[index - 1].field:
+            continue
+        evicted = set(trace[index].before) - set(trace[index].after)
+        if evicted & set(trace[index - 1].needed):
+            waits.append(index)
+    return waits
 
 
 def admission_bounds(case, outcome):
@@ -834,6 +920,16 @@ def check_mid_reset(case, baseline):
 
 # The runs
 
+def field_window(lines, footprints, settings):
+    """Window after the footprints of a field, all its lines sent ahead."""
+    model = ewa.Model()
+    for line in lines:
+        model.send_line(line.words, line.sof, line.line_words, eol=line.eol)
+    for fp in footprints:
+        model.accept(fp, settings)
+    return model.window()
+
+
 def raster(case, lines, columns, mapping, jacobian, sof=True, pairs=True):
     for row, y_out in enumerate(lines):
         case.add_footprints(output_line(y_out, columns, mapping, jacobian,
@@ -951,17 +1047,25 @@ def scan():
             if column == 11:
                 flags |= ewa.FLAG_END_OF_LINE
             case.add_footprint(footprint(u, v, size, size, 0.0, cr=column % 2, flags=flags))
-    # One-row boxes: each footprint reads only the oldest line of the window
-    # while the next one needs the line that the writer holds, so the window
-    # must wait for its walk. A third footprint gives the writer time to fill
-    # the next line.
+    # One-row boxes: each footprint A reads only the oldest line L of the
+    # window while the next one, B, needs line L + ROWS, so the window must
+    # wait for A's walk before the oldest bank takes that line. A third
+    # footprint gives the writer time to fill the next line. The first
+    # footprint fills the window, so that B evicts L from the first line on.
     case.quiet_change({BOX: 0x200})
     case.add_field(picture("random", 24, line_words, case.rng))
-    case.add_footprint(footprint(12.0, 6.0, 1.0, 1.0, 0.0, cr=0,
+    case.add_footprint(footprint(12.0, ewa.WINDOW_LINES - 1.0, 1.0, 1.0, 0.0, cr=0,
                                  flags=ewa.FLAG_START_OF_FIELD | ewa.FLAG_END_OF_LINE))
+    evicting = []
     for line in range(16):
-        for u, v in ((1.0 + line % 2, line), (12.0, line + 7), (18.0, line + 4)):
+        evicting.append(case.position + 1)
+        for u, v in ((1.0 + line % 2, line), (12.0, line + ewa.WINDOW_LINES), (18.0, line + 4)):
             case.add_footprint(footprint(u, v, 1.0, 1.0, 0.0, cr=0, flags=ewa.FLAG_END_OF_LINE))
+    trace, _ = window_trace(case)
+    waits = reader_waits(trace, evicting)
+    if waits != evicting:
+        raise CaseError(f"scan: {len(waits)} of the {len(evicting)} one-row footprints after "
+                        f"one on line L take the window past L while it is read")
     case.finish(expect=0)
     return case
 
@@ -980,6 +1084,10 @@ def late_lines():
             flags |= ewa.FLAG_END_OF_LINE
         u = 1.0 + (index * 2.7) % (width - 2)
         case.add_footprint(footprint(u, 1.5 + index, 1.0, 1.0, 0.0, cr=(index % 12) % 2, flags=flags))
+    trace, _ = window_trace(case)
+    still = [index for index in range(1, 36) if trace[index].after[-1] <= trace[index - 1].after[-1]]
+    if still:
+        raise CaseError(f"late_lines: footprints {still} need no new line")
     # vertical minification by 2, lines late
     case.add_field(picture("random", 40, line_words, case.rng))
     raster(case, range(18), range(0, width, 2), lambda x, y: (x + 0.5, 2 * y + 1.5), ((1, 0), (0, 2)))
@@ -1022,7 +1130,10 @@ def rotation():
         angle = math.atan(slope)
         jacobian = ((math.cos(angle), -math.sin(angle)), (math.sin(angle), math.cos(angle)))
         base = 4.5 if slope < 0 else 0.5
+        first = case.position
         raster(case, range(8), range(width), lambda x, y, s=slope, o=base: (x, y + o + s * x), jacobian)
+        if slope < 0:
+            check_whole_window(case, first, "rotation")
         case.check_status(expect=0)
     # beyond the served rotation: rows leave the window
     slope = -(SERVED_FALL + 3.0) / width
@@ -1030,16 +1141,28 @@ def rotation():
     raster(case, range(5), range(width), lambda x, y: (x, y + 7.5 + slope * x), ((1, 0), (0, 1)))
     case.check_status(expect=ewa.STATUS_LATE_ROW)
     # A tall ellipse whose chroma rows reach line 3, one line above its luma rows
-    # and just inside the chroma bound. The window has moved on to line 10, so
-    # that line has left and LATE_ROW is set.
+    # and just inside the chroma bound. The window has moved on to start at
+    # line 4, so that line 3 has left and LATE_ROW is set. At 7 rows the tall
+    # ellipse's own rows take the window there; at 8 rows the small footprint
+    # before it must, so that one moves down a line at a time until the window
+    # starts at line 4.
+    first_line = len(case.lines)
     case.add_field(picture("random", 14, line_words, case.rng))
     settings = ewa.Settings.from_registers(case.registers)
     tall = footprint(8.0, 6.25, 2.5, 0.75, 0.0, cr=0, flags=ewa.FLAG_END_OF_LINE)
     boxes = ewa.precheck(tall, settings)
     if min(boxes.chroma.rows) != 3 or min(boxes.luma.rows) != 4:
         raise CaseError(f"rotation: tall ellipse rows {boxes.luma.rows} and {boxes.chroma.rows}")
-    case.add_footprint(footprint(9.0, 8.5, 4.0, 4.0, 0.0, cr=0,
-                                 flags=ewa.FLAG_START_OF_FIELD | ewa.FLAG_END_OF_LINE))
+    for lead_v in (8.5, 9.5, 10.5, 11.5):
+        lead = footprint(9.0, lead_v, 4.0, 4.0, 0.0, cr=0,
+                         flags=ewa.FLAG_START_OF_FIELD | ewa.FLAG_END_OF_LINE)
+        window = field_window(case.lines[first_line:], [lead, tall], settings)
+        if window[0] == 4:
+            break
+    else:
+        raise CaseError(f"rotation: no footprint before the tall ellipse moves the window to "
+                        f"start at line 4 (last {window})")
+    case.add_footprint(lead)
     case.add_footprint(tall)
     case.check_status(expect=ewa.STATUS_LATE_ROW)
     case.finish(expect=0)
@@ -1181,20 +1304,34 @@ def settings():
         flags = ewa.FLAG_END_OF_LINE if index == 3 else 0
         case.add_footprint(footprint(6.3 + 4 * index, 11.3, 16.0, 16.0, b, cr=index % 2, flags=flags))
 
-    # shorter lines from the next field on, and BOX.ROWS written one above ROWS
+    # Shorter lines from the next field on, and BOX.ROWS at its largest, 7
+    # (8 rows). At 7 rows that is one row above ROWS and must act as ROWS. At
+    # 8 rows no value of the 3-bit field exceeds ROWS, and 7 asks for the
+    # whole window.
     line_words = 5
     width = 3 * line_words
+    box_rows = 8
     case.quiet_change({LINE_WORDS: line_words, COLUMNS: (line_words - 1) << 16, LINES: 15 << 16,
-                       SHARPNESS: 0x40, BOX: 0x200 | ewa.ROWS})
+                       SHARPNESS: 0x40, BOX: 0x200 | (box_rows - 1)})
     case.add_field(picture("random", 8, line_words, case.rng))
-    # Wide footprints whose rows fill the window. Taken as ROWS + 1 rows, each
-    # would need one line too many and lose its top row.
+    # Wide footprints whose rows fill the window. At 7 rows, taken as 8 rows,
+    # each would need one line too many and lose its top row.
+    box_settings = ewa.Settings.from_registers(case.registers)
     for index in range(4):
         flags = ewa.FLAG_START_OF_FIELD if index == 0 else 0
         if index == 3:
             flags |= ewa.FLAG_END_OF_LINE
-        case.add_footprint(footprint(3.0 + 2 * index, 3.5, 0.05, 0.05, 0.0, cr=index % 2,
-                                     flags=flags))
+        wide = footprint(3.0 + 2 * index, 3.5, 0.05, 0.05, 0.0, cr=index % 2, flags=flags)
+        boxes = ewa.precheck(wide, box_settings)
+        if len(boxes.luma.rows) != ewa.ROWS or len(boxes.chroma.rows) != ewa.ROWS:
+            raise CaseError(f"settings: the wide footprint has rows {boxes.luma.rows} and "
+                            f"{boxes.chroma.rows}, not a box of {ewa.ROWS} rows")
+        if box_rows > ewa.ROWS:
+            unclamped = ewa.precheck(wide, replace(box_settings, box_rows=box_rows))
+            if len(unclamped.luma.rows) <= ewa.WINDOW_LINES:
+                raise CaseError(f"settings: BOX.ROWS {box_rows - 1} taken as written still fits "
+                                f"the window ({unclamped.luma.rows})")
+        case.add_footprint(wide)
     raster(case, range(0, 6), range(width), (lambda x, y: (x, y + 0.75)), ((1, 0), (0, 1)),
            sof=False)
 
@@ -1376,7 +1513,9 @@ def sd_rotation():
     slope = -math.atan(SERVED_FALL / width)
     jacobian = ((math.cos(slope), -math.sin(slope)), (math.sin(slope), math.cos(slope)))
     case.add_field(picture("random", 10, line_words, case.rng))
+    first = case.position
     raster(case, range(2), range(width), lambda x, y: (x, y + 4.5 + math.tan(slope) * x), jacobian)
+    check_whole_window(case, first, "sd_rotation")
     # px_ready held low while footprints keep coming: the FIFO fills and admission stops
     for number, cycles in enumerate((150, 47, 48, 49, 50, 51, 52, 53, 54, 300)):
         case.emit(op(OP_WAIT_FOOTPRINTS, 0, 100 + 120 * number), op(OP_PIXEL_HOLD, 0, cycles))
@@ -1430,6 +1569,12 @@ def add_column_extent(case):
     if boxes.luma.words != (2, 3, 4) or boxes.chroma.words != (2, 3, 4):
         raise CaseError(f"{case.name}: column extent words {boxes.luma.words} and "
                         f"{boxes.chroma.words}, expected 2 to 4")
+    # the white taps of the outer words must weigh in every row range of the level
+    ellipse = boxes.ellipse
+    for kind, box, shift in (("luma", boxes.luma, 0), ("chroma", boxes.chroma, ellipse.shift)):
+        if not any(ellipse.weight(x, y, shift) for x in (8, 12) for y in box.rows):
+            raise CaseError(f"{case.name}: the white {kind} taps of the outer words weigh "
+                            f"nothing in rows {box.rows}")
     case.add_footprint(probe)
 
 
@@ -1461,12 +1606,18 @@ def add_early_window(case):
         raise CaseError(f"{case.name}: the Cr's own chroma rows {cr_boxes.chroma.rows} end "
                         f"within the pair's lines 0 to {pair_last}")
     case.add_footprints([cb, cr])
+    behind_pair = []
     for u in (7.0, 9.0, 3.0, 8.0):
         behind = footprint(u, 2.0, 2.0, 2.0, cr=0, flags=ewa.FLAG_END_OF_LINE)
         boxes = ewa.precheck(behind, settings)
         if max(boxes.luma.rows + boxes.chroma.rows) > pair_last:
             raise CaseError(f"{case.name}: the Cb at {u} needs a line beyond the pair's")
+        behind_pair.append(behind)
         case.add_footprint(behind)
+    window = field_window(case.lines[first_line:], [cb, cr] + behind_pair, settings)
+    if window != list(range(pair_last + 1)):
+        raise CaseError(f"{case.name}: the window behind the pair holds lines {window}, "
+                        f"not 0 to {pair_last}")
     case.add_footprint(footprint(5.0, 8.0, 2.0, 2.0, cr=0, flags=ewa.FLAG_END_OF_LINE))
     # the last lines, so that the writer can take the next field's first line
     case.add_footprint(footprint(5.0, 10.5, 2.0, 2.0, cr=0, flags=ewa.FLAG_END_OF_LINE))
@@ -1503,12 +1654,29 @@ def add_line_drop(case):
     return first_line
 
 
-def main(argv):
-    names = argv[1:] or list(RUNS)
+def check_model_rows(rows):
+    """The model must have taken the level's ROWS before it derived anything from it."""
+    taken = {"ROWS": ewa.ROWS, "WINDOW_LINES": ewa.WINDOW_LINES,
+             "default BOX.ROWS": ewa.Settings().box_rows,
+             "BOX.ROWS at reset": ewa.Settings.from_registers({}).box_rows,
+             "BOX.ROWS of BOX_FULL": ewa.Settings.from_registers({BOX: BOX_FULL}).box_rows}
+    wrong = {name: value for name, value in taken.items() if value != rows}
+    if wrong:
+        raise SystemExit(f"gen_cases: the model took {wrong} for ROWS {rows}")
+
+
+def main(arguments):
+    check_model_rows(arguments.rows)
+    cases = arguments.out or CASES
+    unknown = [name for name in arguments.runs if name not in RUNS]
+    if unknown:
+        raise SystemExit(f"gen_cases: no run {', '.join(unknown)}")
+    os.makedirs(cases, exist_ok=True)
+    write_hex(os.path.join(cases, "rows.hex"), 8, [ewa.ROWS])
     failed = False
-    for name in names:
+    for name in arguments.runs or list(RUNS):
         try:
-            write_case(RUNS[name]())
+            write_case(RUNS[name](), cases)
         except CaseError as error:
             print(f"{name}: {error}", file=sys.stderr)
             failed = True
@@ -1516,4 +1684,4 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv))
+    sys.exit(main(ARGUMENTS))

@@ -1,6 +1,9 @@
 # Port traces of the working tree's RTL against those of the release, on every testbench run
 
-PORT_TRACE_DIR ?= build/port_trace
+LEVEL ?= malanga_ewa
+PORT_TRACE_DIR ?= build/$(LEVEL)/port_trace
+# Release 1.0 built malanga_ewa alone, so no other level has ports to compare with.
+PORT_TRACE_LEVELS := malanga_ewa
 # Release 1.0, by its commit, so that a clone without tags serves
 PORT_TRACE_RELEASE ?= a3c68b7
 PORT_TRACE_JOBS ?= $(BENCH_JOBS)
@@ -19,6 +22,8 @@ port_trace_compare = python3 tests/port_trace.py --simulator "$(RUN_SIMULATOR)" 
 
 # RTL of the release, taken from git and never from the working tree
 port-trace-release:
+	@[ -n "$(filter $(LEVEL),$(PORT_TRACE_LEVELS))" ] \
+	  || { echo "port trace: does not apply to $(LEVEL), which no earlier release built (release 1.0, $(PORT_TRACE_RELEASE), is malanga_ewa's)"; exit 1; }
 	@git rev-parse -q --verify '$(PORT_TRACE_RELEASE)^{commit}' > /dev/null \
 	  || { echo "port trace: $(PORT_TRACE_RELEASE) is not in this repository, so there is nothing to compare with"; exit 1; }
 	@rm -rf $(PORT_TRACE_REFERENCE)

@@ -7,14 +7,17 @@ on the copy with `make bench` (Verilator) and `make bench-sim` (the
 simulator), and checks that the fault's run fails with the errors that the
 scenario gives, and that every other run passes.
 
-Usage: scenario_faults.py [--out DIR] [--simulators LIST] [--jobs N]
-       [--fault NAME ...] [--equivalent-edit]
+Usage: scenario_faults.py [--level LEVEL] [--out DIR] [--simulators LIST]
+       [--jobs N] [--fault NAME ...] [--equivalent-edit]
 
---equivalent-edit edits the copy with a rewrite of the line that keeps its
-function; the check must then fail, since no scenario can catch it.
+--level names the level (malanga_ewa or malanga_ewa_r8), whose defines and
+test data the benches take through make's LEVEL. --equivalent-edit edits the
+copy with a rewrite of the line that keeps its function; the check must then
+fail, since no scenario can catch it.
 """
 
 import argparse
+import json
 import pathlib
 import re
 import shutil
@@ -25,7 +28,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # name: the RTL file, the line as it stands, the line with the fault, an
 # equivalent rewrite of the line (for the check's failing case), and the
-# run that must fail with a pattern for each error line it must give.
+# run that must fail with a pattern for each error line it must give. Runs
+# under "also" fail on the fault at that level too, with their own errors.
 FAULTS = {
     "general_22": {
         "file": "rtl/ewa_precheck.sv",
@@ -45,6 +49,9 @@ FAULTS = {
         "run": "sd_rotation",
         "errors": [r"footprint 1443 accepted after \d+ line words, expected 4840 to 4848",
                    r"footprint 1450 accepted after \d+ line words, expected 4920 to 4928"],
+        # At 8 rows a paired Cr of the flat run takes the window a line early too.
+        "also": {"malanga_ewa_r8": {
+            "flat": [r"footprint 152 accepted after \d+ line words, expected 492 to 504"]}},
     },
 }
 
@@ -75,10 +82,19 @@ def make_copy(name, fault, out, keep_function):
     return folder
 
 
-def run_bench(name, simulator, folder, out, jobs):
+def level_description(level):
+    """Design description of the level, which must name the bench's defines and data."""
+    path = ROOT / ("design.json" if level == "malanga_ewa" else f"designs/{level}.json")
+    if not path.exists():
+        raise SystemExit(f"scenario faults: level {level} has no design description {path}")
+    bench = json.loads(path.read_text())["bench"]
+    return bench.get("defines") or [], bench["data"][0]
+
+
+def run_bench(name, simulator, folder, out, jobs, level):
     target, runs_dir = TARGETS[simulator]
     bench_dir = out / name / simulator
-    command = ["make", "--no-print-directory", "-C", str(ROOT), target,
+    command = ["make", "--no-print-directory", "-C", str(ROOT), target, f"LEVEL={level}",
                f"BENCH_RTL={' '.join(rtl_files(folder))}", f"BENCH_DIR={bench_dir}",
                f"BENCH_JOBS={jobs}"]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -90,39 +106,66 @@ def run_bench(name, simulator, folder, out, jobs):
     return verdicts, bench_dir / runs_dir, result
 
 
-def judge(name, fault, simulator, verdicts, logs, result):
+def level_rows(defines):
+    rows = [define.split("=", 1)[1] for define in defines if define.startswith("EWA_ROWS=")]
+    return int(rows[-1]) if rows else 7
+
+
+def judge(name, fault, simulator, verdicts, logs, result, level_name, level):
     problems = []
     missing = [run for run in RUNS if run not in verdicts]
     if missing:
         tail = "\n".join((result.stdout + result.stderr).splitlines()[-10:])
         return [f"no verdict for {', '.join(missing)} (make exit {result.returncode}):\n{tail}"]
+
+    # every run must have built and read the level's own ROWS and data
+    defines, cases = level
+    expected = f"ROWS {level_rows(defines)}, data {cases},"
     for run in RUNS:
-        if run == fault["run"]:
+        started = [line for line in (logs / f"{run}.log").read_text().splitlines()
+                   if line.startswith(f"run {run}, ")]
+        if not started or expected not in started[0]:
+            problems.append(f"{run} did not run at the level's {expected.rstrip(',')}: "
+                            f"{started[0] if started else 'no start line'}")
+    if problems:
+        return problems
+    also = fault.get("also", {}).get(level_name, {})
+    for run in RUNS:
+        if run == fault["run"] or run in also:
             continue
         if verdicts[run] != "pass":
-            problems.append(f"{run} failed on the copy, and only {fault['run']} may")
+            problems.append(f"{run} failed on the copy, and only {', '.join([fault['run'], *also])} may")
+    for run in also:
+        if verdicts[run] != "FAIL":
+            problems.append(f"{run} passed on the copy, though it catches the fault at {level_name}")
     if verdicts[fault["run"]] != "FAIL":
         problems.append(f"{fault['run']} passed on the copy: the {fault['scenario']} scenario does not catch it")
         return problems
-    errors = [line for line in (logs / f"{fault['run']}.log").read_text().splitlines() if "error:" in line]
-    for pattern in fault["errors"]:
-        hits = [line for line in errors if re.search(pattern, line)]
-        if not hits:
-            problems.append(f"{fault['run']} gives no error that matches '{pattern}'")
-        else:
-            print(f"  {name} {simulator}: {hits[0].split('error: ', 1)[1]}")
+    for run, patterns in [(fault["run"], fault["errors"]), *also.items()]:
+        if verdicts[run] != "FAIL":
+            continue
+        errors = [line for line in (logs / f"{run}.log").read_text().splitlines() if "error:" in line]
+        for pattern in patterns:
+            hits = [line for line in errors if re.search(pattern, line)]
+            if not hits:
+                problems.append(f"{run} gives no error that matches '{pattern}'")
+            else:
+                print(f"  {name} {simulator} {run}: {hits[0].split('error: ', 1)[1]}")
     return problems
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", default="build/scenario_faults")
+    parser.add_argument("--level", default="malanga_ewa")
+    parser.add_argument("--out", help="work folder, build/LEVEL/scenario_faults by default")
     parser.add_argument("--simulators", default="verilator,simulator")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--fault", action="append", choices=sorted(FAULTS))
     parser.add_argument("--equivalent-edit", action="store_true")
     args = parser.parse_args()
-    out = (ROOT / args.out).resolve()
+    defines, cases = level_description(args.level)
+    out = (ROOT / (args.out or f"build/{args.level}/scenario_faults")).resolve()
+    print(f"level {args.level}: defines {' '.join(defines) or 'none'}, data {cases}")
     simulators = args.simulators.split(",")
     for simulator in simulators:
         if simulator not in TARGETS:
@@ -132,15 +175,17 @@ def main():
         fault = FAULTS[name]
         folder = make_copy(name, fault, out, args.equivalent_edit)
         for simulator in simulators:
-            verdicts, logs, result = run_bench(name, simulator, folder, out, args.jobs)
-            problems = judge(name, fault, simulator, verdicts, logs, result)
+            verdicts, logs, result = run_bench(name, simulator, folder, out, args.jobs, args.level)
+            problems = judge(name, fault, simulator, verdicts, logs, result, args.level, (defines, cases))
             if problems:
                 failed += 1
                 for problem in problems:
                     print(f"{name} {simulator}: {problem}")
             else:
+                also = list(fault.get("also", {}).get(args.level, {}))
+                beside = f" ({', '.join(also)} too at {args.level})" if also else ""
                 print(f"{name} {simulator}: {fault['run']} fails as the {fault['scenario']} "
-                      f"scenario must, the other {len(RUNS) - 1} runs pass")
+                      f"scenario must{beside}, the other {len(RUNS) - 1 - len(also)} runs pass")
     total = len(args.fault or FAULTS) * len(simulators)
     print(f"scenario faults: {total - failed} of {total} caught as expected")
     return 1 if failed else 0
