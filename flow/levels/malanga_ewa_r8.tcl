@@ -24,3 +24,8 @@ set flow(region_type) INCLUSIVE
 # low on the worst of them (1.40 ns in the flow, 1.57 ns with the
 # sign-off's derates, against 1.50), so its margin is wider.
 set flow(late_slew_margin) 25
+
+# Clock slew aimed at the register pins at ss. At 8 rows the largest pin
+# lands on the aim itself (249 ps for 250), and tt reads 0.64 of ss after
+# routing, 160 ps against the sign-off's 150, so the aim is 210 ps.
+set flow(clock_max_slew) 0.21
