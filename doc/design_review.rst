@@ -290,3 +290,97 @@ power of release 1.0's layouts.
        arrivals at the SRAM pins) and the 1.1 sign-off's clocks and slack
        checks (S12)
 
+
+Release 1.2: the nine-bank derivative
+=====================================
+
+The release 1.2 section of the plan was reviewed the same way, against the
+requirements, the released RTL, the model, the test generator, the flow
+settings and make rules, and the sign-off command's help. The RTL's widths,
+the latency of 23 cycles, the bench time and the area of a 7.0 mm2 core
+held at 8 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Release 1.2 plan: the ``scan`` run's one-row scenario sends A at
+       line L and then B at L + 7, so that B's rotation must wait until
+       A's walk releases line L (finding R5). With eight window banks the
+       oldest bank is free at L = 0, and later B evicts line L - 1, which A
+       left 18 cycles before, so none of the 16 waits happens and the run
+       still passes. The ``settings`` run writes ``BOX`` as 0x200 | ``ROWS``,
+       which at 8 rows is 0x208 and is masked to one row, so its
+       window-filling footprints read one row each. The model fixes
+       ``ROWS`` at import, so a later change leaves a 7-line window.
+     - high
+     - The model reads ``ROWS`` once, before anything is derived from it.
+       Every window-dependent scenario is derived again for 8 rows, with a
+       premise check in the generator that fails when the scenario no
+       longer tests its finding (B at v + ``ROWS``, and ``BOX.ROWS``
+       written as 7 with a box of 8 rows). The mutant check runs on the
+       derivative's first data.
+     - the generator's premise checks (``tests/gen_cases.py``), the
+       derivative's twelve runs and its mutant check, and
+       ``make check-cases``, in which ``malanga_ewa``'s data written again
+       equals the committed data, with its failing case
+       ``make test-cases-check``
+   * - D2
+     - Release 1.2 plan: the make rules name the build folder, the top and
+       the files by the one top name, and the synthesis key hashes neither
+       the design description nor its define, so both levels build into
+       one folder and the second reuses the first's netlist. The flow
+       settings hold eight banks, 1.0's frozen core and 1.0's pin file.
+       The floorplan stops on nine banks, and nine banks in 1.0's core
+       give 49.7% utilization with the line pins against the ninth bank.
+     - high
+     - A ``LEVEL`` variable selects the design description, the build
+       folder, a settings file of the level's own and its test data, and
+       every stage's key hashes them. ``malanga_ewa``'s settings move over
+       unchanged.
+     - ``malanga_ewa``'s synthesized netlist and placed DEF, both
+       byte-identical to release 1.1.1's (commit 61b365e, netlist sha256
+       3d6c899c1ead6b81...); ``make check-release-equivalence``, which
+       proves that netlist equal to 1.1.1's RTL; ``malanga_ewa``'s record
+       check; the derivative's floorplan check
+       (``make check-floorplan LEVEL=malanga_ewa_r8``)
+   * - D3
+     - Release 1.2 plan: the equivalence reference is synthesized from the
+       RTL without the define, so a correct nine-bank netlist is proved
+       different from the eight-bank RTL. The four-state bench, the
+       scenario-fault check and the workload simulation that prices power
+       run the 7-row RTL and data only, so the derivative loses the X check
+       of finding P2 and is placed and repaired on the wrong activity, and
+       nothing fails.
+     - high
+     - The level's defines and data folder reach synthesis, the
+       equivalence reference, both simulators, the scenario-fault check
+       and the power simulation, and a run with the define and the data
+       of different levels fails.
+     - equivalence, the four-state bench and the scenario-fault check on
+       both levels in CI; the testbench refusing data of another level
+       (``make test-level-check``)
+   * - D4
+     - Release 1.2 plan: CI takes 14 minutes with one level, most of it the
+       mutant check, and a second level run after the first doubles it.
+     - medium
+     - The two levels run side by side, each in its own build folder.
+     - both levels side by side in CI, each in ``build/ci/LEVEL``; the
+       measured time in the README
+   * - D5
+     - Release 1.2 plan: the specification's limit ``cells`` is the planned
+       size, and the size check allows 1.5 times it. Twice the expected 42,500 gives a
+       bar of 127,500 cells, 3.4 times the requirements' 38,000, which
+       name this nine-bank configuration.
+     - medium
+     - The derivative's planned size is the requirements' 38,000 twice
+       over, as for ``malanga_ewa`` (76,000), so the bar is 114,000. The
+       cell count is reported against 38,000 and the trial synthesis.
+     - the derivative's size check (planned 76,000, bar 114,000) and
+       ``runs/trial_synthesis.rst``

@@ -7,7 +7,8 @@ Malanga-EWA is hardened flat as one macro, ``malanga_ewa``, with eight
 chip team that places it between the input block, the address generator
 and the mixer. Ports, registers and their behaviour are in the interface
 specification ("Malanga-EWA interface"), and the arithmetic in the
-specification ("Malanga-EWA specification and plan").
+specification ("Malanga-EWA specification and plan"). Release 1.2 adds a
+nine-bank derivative of the same block (see The nine-bank derivative).
 
 Releases
 ========
@@ -166,3 +167,103 @@ falls from 135.5 mW (1.0's ECO layout) to the figure in the README, and
 the static drop falls with it. The timing views differ from 1.0's in
 their arcs and latencies, so the chip's timing must be run again with the
 1.1 views.
+
+The nine-bank derivative
+========================
+
+Release 1.2 adds ``malanga_ewa_r8`` for a chip that needs the
+configuration of the requirements: 8 rows walked in parallel, nine banks
+and an 8-line window, which serves rotations of about 0.3 degrees at 1:1
+instead of 0.24. It is built from the same RTL as ``malanga_ewa`` and
+shares its top module, so its cell name is also ``malanga_ewa``. A chip
+carries one of the two. Release 1.2 is not yet signed off.
+
+Views of the derivative
+-----------------------
+
+``make handoff LEVEL=malanga_ewa_r8`` builds the derivative and writes its
+views, each with ``r8`` in its file name, to
+``build/malanga_ewa_r8/final/``:
+
+=====================================  ==============================================
+file                                   content
+=====================================  ==============================================
+``malanga_ewa_r8.gds``                 layout, with the kit's cells and the SRAMs
+``malanga_ewa_r8.def``                 placed and routed layout
+``malanga_ewa_r8.lef``                 abstract, pins and obstructions
+``malanga_ewa_r8_ss_100C_1v60.lib``    timing view at the slow corner
+``malanga_ewa_r8_tt_025C_1v80.lib``    timing view at the typical corner
+``malanga_ewa_r8_ff_n40C_1v95.lib``    timing view at the fast corner
+``malanga_ewa_r8.v``                   final netlist
+``malanga_ewa_r8_slow.spef``           parasitics at the slow corner
+``malanga_ewa_r8_typical.spef``        parasitics at the typical corner
+``malanga_ewa_r8_fast.spef``           parasitics at the fast corner
+``malanga_ewa_r8_func.sdc``            functional constraints, with the port budgets
+                                       resolved against the clock tree
+``malanga_ewa_r8_shift.sdc``           scan shift constraints, resolved alike
+``malanga_ewa_r8.sdc``                 the functional constraints of the views
+``malanga_ewa_r8.pins``                pin order by edge, written from the final
+                                       layout
+=====================================  ==============================================
+
+The Liberty and parasitics come from the updated kit with the raised wire
+capacitance, as for ``malanga_ewa``.
+
+Outline and pins of the derivative
+----------------------------------
+
+The die is 3368.58 by 2216.80 um (7.47 mm2), with a core of 3348.34 by
+2091.68 um, long side east-west. It is placed under the same rule as
+``malanga_ewa``: unrotated, or mirrored about the vertical axis together
+with the neighbors' pin order. The edges and the pin layers are those of
+``malanga_ewa`` (met2 north and south, met3 west and east), but the
+positions and the order are new. They are designed from the derivative's
+floorplan and committed in ``doc/malanga_ewa_r8.pins``, and the pin-order
+check holds the final layout to that file.
+
+=====  ===================================================  ====  ======================
+edge   group                                                pins  position (um)
+=====  ===================================================  ====  ======================
+north  footprint link, ``fp_valid`` first                   89    x 1405.53 to 1526.97
+west   ``bypass_in``, bit 0 lowest                          60    y 519.86 to 680.34
+west   line link, ``ln_valid`` first                        36    y 759.90 to 855.10
+east   ``bypass_out``, each bit level with ``bypass_in``    60    y 519.86 to 680.34
+east   pixel link, ``px_valid`` first                       24    y 1074.74 to 1137.30
+south  APB, clocks, resets and scan                         101   ``clk`` at x 1466.25
+=====  ===================================================  ====  ======================
+
+Supplies of the derivative
+--------------------------
+
+The supplies are those of ``malanga_ewa``. The block's supply pins are
+its met5 straps, VDD and VSS, along their whole length, and the chip's
+met5 grid continues over the block and connects to them. The chip may
+route over the block on met5 only. Each SRAM is counted at its Liberty
+power at the workload's activity plus the specification's 5 mW, and the
+specification's 2% of each rail is again the block's own share of the
+static drop.
+
+Differences from malanga_ewa
+----------------------------
+
+==========================  ==========================  ============================
+level                       ``malanga_ewa``             ``malanga_ewa_r8``
+==========================  ==========================  ============================
+line banks                  8                           9
+window                      7 lines                     8 lines
+lanes                       21                          24
+``BOX.ROWS`` after reset    6 (7 rows)                  7 (8 rows)
+rotation served at 1:1      about 0.24 degrees          about 0.3 degrees
+die                         3184.58 x 2102.56 um        3368.58 x 2216.80 um
+pin order                   ``doc/malanga_ewa.pins``    ``doc/malanga_ewa_r8.pins``
+==========================  ==========================  ============================
+
+The ports and their names, the registers, the clocks and modes, the port
+budgets, the resets, the nine scan chains and the behaviour at the ports
+are those of ``malanga_ewa``, and so are the notes above on the line
+source, resets and scan. ``BOX.ROWS`` takes values up to 7, which at 8
+rows selects the whole window. A chip floorplan made for ``malanga_ewa``
+does not serve the derivative, because the outline and every pin
+position change, and the chip's timing must be run with the derivative's
+own views. The plan expects the ninth bank to add about 6 mW at the
+workload and the three extra lanes about 3 mW.

@@ -30,7 +30,8 @@ each kind. SD needs 240 words of each.
 
 ``ROWS`` + 1 banks form a ring, where ``ROWS`` is the number of rows walked
 in parallel. The trial synthesis set ``ROWS`` to 7 (see ``runs/``), so there
-are eight banks. One bank is being written and the other seven hold up to
+are eight banks. The derivative of release 1.2 walks 8 rows with nine
+banks. One bank is being written and the other seven hold up to
 seven complete lines of the current field, which we call the window.
 For each footprint the setup unit scales the coefficients, finds the rows
 and word columns that the ellipse covers, and seeds the radius recurrence
@@ -453,7 +454,7 @@ module                                       function
 ``ewa_walker``                               window state, column loop, bank addresses
 ``ewa_line_writer``                          line link, write bank, line counts, fields
 ``ewa_line_bank``                            SRAM wrapper and read capture
-``ewa_tap_array``, ``ewa_tap_lane``          compaction, 21 lanes, adder trees, sums
+``ewa_tap_array``, ``ewa_tap_lane``          compaction, 3 ``ROWS`` lanes, adder trees, sums
 ``ewa_normalizer``                           reciprocal and division
 ``ewa_pixel_fifo``                           output FIFO and credits
 ``ewa_apb_regs``, ``ewa_config_cdc``         registers and the handshake into the core
@@ -464,7 +465,8 @@ module                                       function
 
 ``ROWS`` is the number of rows walked in parallel, planned at 8 and allowed
 from 6 to 8. The bank count is ``ROWS`` + 1, the lane count 3 ``ROWS``, and
-the row clamp follows. The trial synthesis sets it (see ``runs/``).
+the row clamp follows. The trial synthesis set it to 7 for ``malanga_ewa``
+(see ``runs/``), and the derivative ``malanga_ewa_r8`` has 8.
 
 Floorplan
 =========
@@ -476,24 +478,31 @@ cycle after the rising edge, and its Liberty allows only 27.6 fF on
 ``dout1``, so the 32 capture flops of each bank are placed against its
 pins.
 
-Four banks stand in a north row, mirrored (MX) so that their read pins
-face south, and four in a south row (R0) with their read pins facing
-north. With ``ROWS`` at 8, a ninth bank would stand at the west end of the
-middle band, beside the line input. Macros are never turned by 90 degrees. Write ports face
-the outer edges, where a channel free of standard cells carries the write
-bus from the line writer. The tap array sits at the centroid of the read
-pins in the middle of the band, setup and the walker west of it under the
-footprint pins, and the normalizer and output FIFO east of it beside the
-pixel pins. The bypass runs along the band with its first stage at the
-west edge and its second at the east edge.
+Four banks stand in a north row, mirrored (MX) so that their read pins face
+south, and four in a south row (R0) with their read pins facing north.
+These are the eight banks of ``malanga_ewa``. The derivative
+``malanga_ewa_r8`` has a ninth bank at the west end of the middle band,
+beside the line input, unmirrored (R0) with its read pins on its top edge
+and the bypass corridor kept clear below it (see Release 1.2). Macros are
+never turned by 90 degrees. Write ports face the outer edges, where a
+channel free of standard cells carries the write bus from the line writer.
+The tap array sits at the centroid of the read pins in the middle of the
+band, setup and the walker west of it under the footprint pins, and the
+normalizer and output FIFO east of it beside the pixel pins. The placer
+puts both bypass stages together near the middle of the band (x 1,494 to
+1,984 um in ``malanga_ewa``, 1,571 to 1,875 um in the derivative), which
+the bypass budgets allow, so nothing holds a stage at each edge.
 
+In ``malanga_ewa`` the pins keep the positions and order of release 1.0.
 The footprint link enters on the north edge between the first and third
 north banks, and APB, clocks, resets and scan on the south edge in the same
 span. The line link enters on the west edge in the upper half of the band,
 and ``bypass_in`` below it, in the lower half, where the bypass corridor
-runs east to the pixel link and ``bypass_out`` on the east edge. Signals use li1 to met4, and the grid is met1 rails,
-vertical met4 straps and horizontal met5 straps. The met5 straps cross the
-macros and are the block's supply pins.
+runs east to the pixel link and ``bypass_out`` on the east edge. The
+derivative's pins are designed for its own floorplan (see Release 1.2).
+Signals use li1 to met4, and the grid is met1 rails, vertical met4 straps
+and horizontal met5 straps. The met5 straps cross the macros and are the
+block's supply pins.
 
 Each port has its own clock gate (release 1.1). The read gate goes
 wherever the placer puts it, near ``clk1`` on the band side. ``clk0`` is on
@@ -503,12 +512,17 @@ edge, where no row runs. Left to the placer, every port-0 gate would stand
 about 380 um from its pin. The floorplan therefore fixes each port-0 gate
 before placement: in the channel against the macro's halo, on the row of
 ``clk0``, with the channel's soft blockage cut for four rows there, or for
-a western bank in the first row of the band at the macro's west end.
+a western bank in the first row of the band at the macro's west end. The
+derivative's ninth bank also has the core's edge to its west, so its gate
+goes in the row below it, near ``clk0``. A fixed gate takes the
+orientation of its row, because a gate placed R0 on a flipped row has its
+supply pins off the rails.
 
 The outline is sized from the synthesized netlist, with taps and an
 allowance for clock tree and repair buffers, for 44% utilization (cells,
 taps and macros over the core) at about 1.6:1, long side east-west. The
-derivation and the frozen figures are recorded in ``runs/``.
+derivation and the frozen figures of ``malanga_ewa`` are recorded in
+``runs/``, and the derivative's outline is derived in Release 1.2.
 
 Clock tree
 ==========
@@ -618,3 +632,227 @@ instead of counting it as a survivor. The capture registers of the banks
 stay ungated: they load zero in every cycle in which their bank was not
 read, from the first edge after reset on, so a bank unread since power-up
 never gives X, and a gate there would save about 0.1 mW.
+
+Release 1.2: the nine-bank derivative
+=====================================
+
+Released ``malanga_ewa`` walks 7 rows, because the trial synthesis counted
+38,499 cells at 7 and 41,167 at 8 against the planned 38,000. The
+requirements describe 8 rows, with nine banks and 24 lanes. Release 1.2
+adds that configuration as a second level, ``malanga_ewa_r8``, built from
+the same RTL. ``malanga_ewa`` stays exactly as released in 1.1.1, and the
+head of ``main`` builds and signs off both levels.
+
+What differs
+------------
+
+==========================  ======================  =========================
+level                       ``malanga_ewa``         ``malanga_ewa_r8``
+==========================  ======================  =========================
+``ROWS``                    7                       8
+line banks                  8                       9
+lanes                       21                      24
+window                      7 lines                 8 lines
+row clamp                   7 rows                  8 rows
+``BOX.ROWS`` after reset    6 (7 rows)              7 (8 rows)
+rotation served at 1:1      about 0.24 degrees      about 0.3 degrees
+core                        3164.34 x 1977.44 um    3348.34 x 2091.68 um
+die                         3184.58 x 2102.56 um    3368.58 x 2216.80 um
+floorplan                   two rows of four banks  the same, and bank 0 at
+                                                    the west end of the band
+pin order                   release 1.0's           designed
+                            (``malanga_ewa.pins``)  (``malanga_ewa_r8.pins``)
+synthesized cells           39,371                  42,017
+==========================  ======================  =========================
+
+Register defaults follow ``ROWS``. ``BOX.ROWS`` holds the row count less
+one, so it resets to 7 in the derivative, and at 8 rows no value of its
+three bits exceeds ``ROWS``. The 8-line window lets v fall by about four
+lines along an output line before rows leave it, which serves rotations of
+about 0.3 degrees at 1:1. The extra bank and lanes also add power (see
+Power below).
+
+What stays
+----------
+
+Every target of the requirements holds for the derivative unchanged: the
+clocks, uncertainties, corners and OCV, both modes, the port budgets, a
+latency of at most 24 cycles, a bypass latency of exactly 2, one pixel in
+six cycles, the edges, the layers, 44% utilization at about 1.6:1, and a
+static drop within 2% per rail with each SRAM counted as 5 mW. The ports
+and their names, the registers, the clocks ``clk`` and ``pclk``, the modes
+``func`` and ``shift`` and the nine scan chains are those of
+``malanga_ewa``. So are the SRAM port gates and the register gating of
+release 1.1 and the flow's stages. The derivative takes the kit update
+natively, as 1.1 does: no banned cell, and the raised wire capacitance at
+every corner.
+
+Choosing a level
+----------------
+
+``ROWS`` is set by one define, ``EWA_ROWS``, which gives the top's
+parameter its default. We use a define because a testbench cannot
+override a parameter. Without the define the RTL is that of release 1.1.1.
+
+Each level is named by the make variable ``LEVEL`` (``malanga_ewa`` by
+default), which selects the following:
+
+=====================  ===============================  =======================================
+selects                ``LEVEL=malanga_ewa``            ``LEVEL=malanga_ewa_r8``
+=====================  ===============================  =======================================
+design description     ``design.json``                  ``designs/malanga_ewa_r8.json``
+                                                        (``EWA_ROWS=8``)
+build folder           ``build/malanga_ewa``            ``build/malanga_ewa_r8``
+flow settings          ``flow/levels/malanga_ewa.tcl``  ``flow/levels/malanga_ewa_r8.tcl``
+test data              ``tests/cases/RUN/``             ``tests/cases/r8/RUN/``
+sign-off               ``signoff/malanga_ewa.toml``     ``signoff/malanga_ewa_r8.toml``
+=====================  ===============================  =======================================
+
+The level's flow settings are read after the common settings and hold its
+bank count, its frozen outline and its pin file, and for the derivative a
+placement region (see Floorplan of the derivative). The description's
+defines and its data folder reach every tool that reads the RTL or runs
+the bench: synthesis, the equivalence reference, Verilator and the
+simulator, the scenario-fault check, the port-trace check and the
+workload simulation that placement and repair use to price power. Every
+stage's key hashes the level's description and settings, so the two
+levels never share a netlist. Each data folder names its rows in
+``rows.hex``, and a run whose define and data belong to different levels
+fails. For example, ``make place LEVEL=malanga_ewa_r8`` builds the
+derivative through detailed placement in ``build/malanga_ewa_r8``.
+
+``malanga_ewa``'s synthesized netlist must stay equivalent to release
+1.1.1's, its figures within its record and its ports equal to 1.0's on the
+twelve runs. Its data, written again into a scratch folder, must equal
+the committed data byte for byte.
+
+Test data of the derivative
+---------------------------
+
+The twelve runs keep their names and seeds and are written at 8 rows by
+``tests/gen_cases.py`` through the model. The model reads ``ROWS`` once,
+before it derives the window and the served fall of v, so one process
+writes the data of one level. Each scenario whose premise depends on the
+window is derived again for 8 rows, and the generator checks the premise
+and fails when the scenario no longer tests its finding. For example, the
+``scan`` run's far footprint stands at v + ``ROWS``, so that it evicts the
+line that the near one is still reading, and the ``settings`` run writes
+``BOX.ROWS`` as 7 and checks a box of 8 rows. The same holds for the
+rotation bounds, late lines, the early window, the line drop and the
+column extent. The workload is 600 worst-case footprints with 8 rows of
+each kind, and the twelve runs together must finish within 40 s. The
+mutant check runs on the derivative's first data, before that data is
+settled, and must meet its bars with the twelve runs alone.
+
+Outline of the derivative
+-------------------------
+
+Nine banks take 2,560,846 um2. As for ``malanga_ewa``, the floorplan
+script sizes the core from the synthesized netlist, here 390,576 um2 of
+cells with the 15% growth allowance, the macros and the taps, for 44%
+utilization at 1.6:1. It asked for 3348.3 x 2092.7 um. Rounded to whole
+sites and rows, the core is frozen at 7,279 sites by 769 rows, which is
+3348.34 x 2091.68 um (7.00 mm2, 1.601:1). The die adds the margins of
+``malanga_ewa`` and is 3368.58 x 2216.80 um (7,467,468 um2). The placed
+design is at 44.1% utilization and the final layout at 44.5%.
+
+Floorplan of the derivative
+---------------------------
+
+Five banks side by side would need 3,416 um without channels, more than the
+core is wide, so the derivative keeps the arrangement first planned for
+nine banks. Banks 1 to 4 stand in the north row (MX) and banks 5 to 8 in
+the south row (R0), at the same four x positions and 60 um apart. Bank 0
+stands R0 at the core's west edge in the band, with its centre about 100 um
+above the band's middle. Its read pins on its top edge face the band, and
+its write pins and the open bypass corridor lie below it. East of x 2922 um
+the core holds no macro. The nine banks' read pins have their centroid at
+about x 1342 um, and the tap array is placed near it.
+
+Left alone, the placer crowds the datapath west of the middle and leaves
+the east of the band nearly empty, far from the pixel pins. The
+derivative's settings therefore hold the normalizer and the pixel FIFO to
+an inclusive region in the east of the band (x 2250 to 3340 um, y 500 to
+1720 um). The port-0 gates are fixed as in release 1.1 (see Floorplan),
+and the ninth bank's gate goes in the row below it. The bank positions
+and the two placements that decided the region are in ``runs/``.
+
+Pin order of the derivative
+---------------------------
+
+The pins are designed from the floorplan rather than left to the placer.
+``scripts/design_pins.tcl`` writes them from the frozen die size into
+``doc/malanga_ewa_r8.pins`` (``make design-pins``). Each bus stands in bit
+order along its edge. North and south pins take every third met2 track
+(1.38 um), and west and east pins every fourth met3 track (2.72 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 22 22
+
+   * - edge
+     - pins in order
+     - pins
+     - position (um)
+     - reason
+   * - north
+     - ``fp_valid``, ``fp_ready``, ``fp_u``, ``fp_v``, ``fp_a``, ``fp_b``,
+       ``fp_c``, ``fp_cr``, ``fp_flags``
+     - 89
+     - x 1405.53 to 1526.97
+     - over the north row's middle channel, the way down to setup and the
+       pre-check
+   * - west
+     - ``bypass_in[0]`` to ``bypass_in[59]``
+     - 60
+     - y 519.86 to 680.34
+     - in the bypass corridor, low in the band
+   * - west
+     - ``ln_valid``, ``ln_ready``, ``ln_sof``, ``ln_eol``, ``ln_data``
+     - 36
+     - y 759.90 to 855.10
+     - below the ninth bank, beside the line writer
+   * - east
+     - ``bypass_out[0]`` to ``bypass_out[59]``
+     - 60
+     - each at the height of its ``bypass_in`` bit
+     - the bus runs straight along its corridor
+   * - east
+     - ``px_valid``, ``px_ready``, ``px_flags``, ``px_data``
+     - 24
+     - y 1074.74 to 1137.30
+     - the middle of the band, beside the FIFO
+   * - south
+     - ``apb_paddr``, ``apb_pwdata``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``pclk``, ``presetn``, ``clk``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - 101
+     - over the south row's middle channel, ``clk`` at x 1466.25
+     - the way up through the south row, with ``clk`` on the channel's
+       centre
+
+The middle channels of both rows are centred at x 1466.25 um, between
+banks 2 and 3 and between banks 6 and 7, and the 89 footprint pins span
+121.44 um over that point. The pin-order check compares the final
+layout's pins with the committed file, every line after the first (which
+names the writer), and a copy with two pins swapped must fail it.
+
+Power
+-----
+
+The requirements set no power target for the derivative. Its workload
+power is reported beside ``malanga_ewa``'s 105.98 mW (run R4), with the
+same breakdown by unit and kind. We expect about 6 mW more for the ninth
+bank, its 5 mW count and its gated port clocks, and about 3 mW more for
+the three extra lanes.
+
+Hand-off and CI
+---------------
+
+The derivative's hand-off views carry ``r8`` in their file names and keep
+the cell name ``malanga_ewa``, because the top module is shared, and a
+chip carries one of the two (see the integration notes). CI builds both
+levels through placement with the sign-off command's early check, side by
+side, each in its own build folder (``build/ci/LEVEL``). ``make signoff``
+builds and signs off both.

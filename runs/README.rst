@@ -52,6 +52,12 @@ S13   1.1 with three extra bench runs, --record, ced7cb6: PASS                  
 R3    1.1, --release, bab8ed6: FAIL on mutants alone (extra runs uncounted)     sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 S14   1.1.1 runs extended, --only function checks, cefc72e: 26/30, 18/20        sign-off       --      --     --     --        --   --             ``signoff.rst``
 R4    release 1.1.1, --release, 61b365e: PASS, record 18/18                     sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+N1    derivative (ROWS 8), first layout, the placer's own arrangement (A)       final          0.391   0      0.099  --        0    46,932 / 44.4  ``placement.rst``
+N2    derivative, normalizer and pixel FIFO held east of the band (B)           final          0.478   0      0.110  --        0    47,759 / 44.5  ``placement.rst``
+N3    derivative, placement regions removed before the clock tree               final          0.342   0      0.106  --        0    47,847 / 44.5  ``closure_r8.rst``
+N4    derivative, electrical repair again after timing repair                   sign-off       0.501   0      0.089  --        0    47,844 / 44.5  ``closure_r8.rst``
+N5    derivative placed at its own workload (data at 8 rows)                    final          0.545   0      0.107  --        0    47,359 / 44.5  ``closure_r8.rst``
+N6    derivative, clock slew aimed at 210 ps                                    sign-off       0.732   0      0.104  --        0    48,099 / 44.5  ``closure_r8.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

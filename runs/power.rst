@@ -196,3 +196,37 @@ bank read clocks (clk1)     3.947 to 4.297   1.408 to 1.555
 read-data capture flops     3.874 to 4.175   1.402 to 1.530
 other clk flops             3.898 to 4.271   1.405 to 1.568
 ==========================  ===============  ===============
+
+The derivative at its workload
+------------------------------
+
+``malanga_ewa_r8`` was priced the same way on its final layout (run S15,
+commit 6db396f, ``make power-report POWER_STAGE=final
+LEVEL=malanga_ewa_r8``), with its own workload of 600 worst-case
+footprints at 8 rows. The left column is ``malanga_ewa``'s final layout of
+1.1 and 1.1.1 (commit 4c3feb0), measured by the same report: the kinds
+from row W4 and the units from column S12 above. The
+requirements set no power target, so the figure is reported, not bounded.
+
+=================  ==============  ==============  ======
+kind or unit       malanga_ewa     malanga_ewa_r8  change
+                   (4c3feb0, mW)   (S15, mW)       (mW)
+=================  ==============  ==============  ======
+SRAM               54.21           61.13           +6.92
+clock              10.17           12.05           +1.88
+sequential         19.49           21.92           +2.43
+combinational      22.20           24.12           +1.92
+total              106.07          119.22          +13.15
+line banks         55.75           62.88           +7.13
+tap array          21.13           24.00           +2.87
+clock tree         9.45            11.87           +2.42
+setup repair       7.57            7.86            +0.29
+setup              6.04            6.36            +0.32
+=================  ==============  ==============  ======
+
+The plan expected about 9 mW more: about 6 for the ninth bank (its 5 mW
+count and its gated port clocks) and about 3 for three more lanes. The
+bank and the lanes came out as planned (+7.13 and +2.87 mW). The other
+3 mW are mostly the clock tree, which drives 6,501 register pins instead
+of 5,999 and is aimed at 210 ps instead of 250 to hold the clock-pin slew
+at tt (``closure_r8.rst``).

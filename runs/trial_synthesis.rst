@@ -44,3 +44,53 @@ lanes. Without buffers and tie cells the count is 38,305.
 Setup and pre-check together are still 15,437 cells against the 9,000 in
 the plan's split. Setup's 1,723 registers, mostly the luma and chroma seeds
 that the lanes load at a walk's first column, are most of the difference.
+
+The derivative at ROWS 8 on the updated kit
+-------------------------------------------
+
+Release 1.2 brings back ``ROWS`` = 8 as the derivative ``malanga_ewa_r8``
+(``make synth LEVEL=malanga_ewa_r8``). It is synthesized in the release
+flow, on the updated kit at ss and 12.35 ns, with release 1.1's port gates
+and register gating in the RTL. It gives 42,017 cells and 6,501 registers.
+``malanga_ewa`` at 7 rows gives 39,371 cells and 5,999 registers in the
+same flow.
+
+The table sets the derivative's cells and registers against the cells of
+the trial synthesis at 8 rows above (original kit, before 1.1, commit
+5af9ec7), in the trial's grouping of units:
+
+==================  ===========  ==========  ==========
+unit                trial cells  cells       registers
+==================  ===========  ==========  ==========
+tap array           20,463       20,461      2,787
+setup               8,796        8,699       1,857
+pre-check           6,763        7,774       676
+normalizer          1,925        1,801       138
+pixel FIFO          445          437         191
+line banks          586          603         279
+walker              395          407         128
+line writer         222          281         77
+APB and crossing    526          546         244
+bypass              120          120         120
+top and resets      926          888         4
+total               41,167       42,017      6,501
+==================  ===========  ==========  ==========
+
+The line banks are nine units of 67 cells and 31 registers each. APB and
+crossing is ``apb_regs`` (225 cells, 93 registers) with ``config_cdc``
+(321 cells, 151 registers). Top and resets is the top's own 881 cells, the
+two reset synchronizers ``apb_reset`` and ``core_reset`` (2 cells and 2
+registers each) and setup's clock gate ``setup_gate`` (3 cells), which we
+count with the top here. The trial had 6,517 registers.
+
+The total lies close to the trial's. The pre-check and the line writer
+grew, setup and the normalizer shrank, and the tap array came out almost
+the same. We put the differences down to the updated kit, which has no
+xor3, xnor3 or mux4_1 cells, and to 1.1's gating, as at 7 rows, but have
+not split them by cause.
+
+The requirements' 38,000 cells name this nine-bank configuration, and the
+derivative is 42,017 against it. The specification's limits give its
+planned size as for ``malanga_ewa``, 38,000 twice over (76,000), and the
+sign-off's size check allows 1.5 times that, 114,000. The size check reads 42,008 synthesized
+cells.

@@ -1,0 +1,91 @@
+Closure of the derivative
+=========================
+
+The first layouts of ``malanga_ewa_r8`` met timing in the flow at every
+stage (placement B, run N2: +0.240 ns placed, +0.478 ns final at ss), so
+the work went into the classes that only the sign-off measures. We ran
+the layout and timing groups of the sign-off on each layout
+(``signoff run signoff/malanga_ewa_r8.toml --only ...``) and fixed each
+class at its cause, in the stage that made it.
+
+Clock skew at the port registers and clock slew
+-----------------------------------------------
+
+On N2 the ``clocks`` check failed in two items::
+
+   fail port_skew/func/ss_100C_1v60/clk: 0.51432 ns (at most 0.5),
+        u_pixel_fifo.entry[108]$_DFFE_PP_/CLK at 3.911, mean 3.397; 176 of 1279 port registers over
+   fail slew/func/tt_025C_1v80: 157.78 ps (at most 150), u_tap_array.partial_5[19]$_DFF_P_/CLK; 90 of 6501 pins over
+
+The clock arrivals at ss, one corner loaded, showed every unit between
+3.24 and 3.61 ns except the pixel FIFO, whose 191 registers behind its
+clock gate reached 3.34 to 4.01 ns (176 of them after 3.75 ns). The tree
+builder's own report gave the cause::
+
+   N1 (no region):  Latency 3753.6 - 3793.4 ps, skew 39.8 ps, largest slew at a register 220.6 ps
+   N2 (region):     Latency 3302.6 - 3968.6 ps, skew 666.0 ps, largest slew at a register 237.6 ps
+
+The inclusive region that holds the normalizer and the FIFO in the east
+of the band is kept by the database through the clock-tree stage, and
+the builder balanced the FIFO's gated branch inside it poorly. The
+region has done its work once the cells are placed, so
+``flow/clock_tree.tcl`` now removes every placement group and region
+before the tree is built. The tree of N3 has a skew of 76.3 ps (latency
+3.21 to 3.29 ns, largest slew at a register 209.2 ps), and the ``clocks``
+check passes in every item, the slew at tt included. The flow's final
+setup slack fell from +0.478 to +0.342 ns, because the skew that the
+unbalanced tree gave some paths is gone. ``malanga_ewa`` has no region,
+so its tree is unchanged.
+
+Slew of a repair buffer's net
+-----------------------------
+
+N3 then failed ``electrical`` on one pin at ss::
+
+   fail slew/func/ss_100C_1v60: 1 pins over; worst rebuffer1332/A 1.568 ns (at most 1.5)
+
+The net is driven by an inv_6 that setup repair adds at global route,
+at (36, 834) um, and runs 740 um north past the ninth bank to a clkinv_16
+at (62, 1576) um, with 0.27 pF of wire. The flow's routed estimate reads
+1.40 ns there, 15% below the sign-off's 1.57 ns with its derates, and the
+electrical repair that runs before setup repair never sees this net. The
+derivative's settings now run the electrical repair once more after
+timing repair, with a slew margin of 25% (``flow(late_slew_margin)``).
+On N4 the ``electrical``, ``slack`` and ``clocks`` checks pass: setup
++0.501 ns at ss and hold +0.089 ns at ff.
+
+Clock slew at the derivative's own workload
+-------------------------------------------
+
+N2 to N4 were placed and repaired at the activity of the workload of 7
+rows, played on the RTL of 8, because the data at 8 rows did not exist
+yet. With the derivative's own workload (N5) placement and repair price
+another activity, and the tree came out with its largest register pin on
+the aim itself (249.2 ps at ss for 250). The ``clocks`` check failed at
+tt again::
+
+   fail slew/func/tt_025C_1v80: 159.94 ps (at most 150), u_setup.lane_base[2]$_DFFE_PP_/CLK; 80 of 6501 pins over
+
+After routing, tt reads 0.64 of the builder's ss figure on this tree, so
+the aim must stay under about 234 ps at ss. The derivative's settings aim
+at 210 ps (``flow(clock_max_slew)`` 0.21, against 0.25 for
+``malanga_ewa``). On N6 the largest register pin is at 173.8 ps at ss,
+the latency 3.75 to 3.82 ns and the skew 65.9 ps, and the ``electrical``,
+``slack`` and ``clocks`` checks pass, with setup +0.732 ns at ss and hold
++0.104 ns at ff.
+
+=====  =======================================  ===========  ==========  ==========
+run    change                                   final setup  sign-off    sign-off
+                                                (flow, ns)   clocks      electrical
+=====  =======================================  ===========  ==========  ==========
+N2     normalizer and FIFO region               +0.478       2 fail      pass
+N3     regions removed before the tree          +0.342       pass        1 fail
+N4     late electrical repair, 25% margin       +0.327       pass        pass
+N5     the derivative's workload                +0.545       1 fail      pass
+N6     clock slew aimed at 210 ps               +0.410       pass        pass
+=====  =======================================  ===========  ==========  ==========
+
+On N4, ``routing``, ``antenna`` and ``lvs`` passed as well (``--only
+drc,lvs,antenna,routing``); its DRC result is in the sign-off record.
+Power and drop at the derivative's workload, and the function checks, are
+in the sign-off record.
