@@ -97,7 +97,21 @@ DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
 CLOCK_TREE_KEY := $(call content_key,$(DETAIL_PLACE_KEY),flow/clock_tree.tcl)
 GLOBAL_ROUTE_KEY := $(call content_key,$(CLOCK_TREE_KEY),flow/global_route.tcl)
 DETAIL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl $(LAYOUT_HOOKS))
+# Levels whose routed layout the open antenna check reads, with diodes
+# added where it finds an input pin unprotected
+ANTENNA_ECO_LEVELS := malanga_ewa_r8
+ifneq ($(filter $(LEVEL),$(ANTENNA_ECO_LEVELS)),)
+ANTENNA_LIST_KEY := $(call content_key,$(DETAIL_ROUTE_KEY),scripts/antenna_check.tcl)
+ANTENNA_ECO_KEY := $(call content_key,$(ANTENNA_LIST_KEY),flow/antenna_eco.tcl)
+ANTENNA_CLEAN_KEY := $(call content_key,$(ANTENNA_ECO_KEY),scripts/antenna_check.tcl)
+ROUTED_STAGE := 10_antenna_eco
+ROUTED_STAMP = $(STAMPS)/10_antenna_clean.$(ANTENNA_CLEAN_KEY)
+FILL_KEY := $(call content_key,$(ANTENNA_CLEAN_KEY),flow/fill.tcl)
+else
+ROUTED_STAGE := 10_detail_route
+ROUTED_STAMP = $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY)
 FILL_KEY := $(call content_key,$(DETAIL_ROUTE_KEY),flow/fill.tcl)
+endif
 FINAL_KEY := $(call content_key,$(FILL_KEY),flow/final.tcl)
 GDS_KEY := $(call content_key,$(FINAL_KEY),flow/gds.py)
 VIEWS_KEY := $(call content_key,$(FINAL_KEY),flow/views.tcl)
@@ -110,7 +124,7 @@ FINAL_DIR := $(BUILD_DIR)/final
 
 include scripts/power.mk
 
-LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_NAME=$(LEVEL) FLOW_SRAM_LIB=$(SRAM_LIB) FLOW_SRAM_LEF=$(SRAM_LEF) \
+LAYOUT_ENV = FLOW_THREADS=$(THREADS) FLOW_TOP=$(DESIGN) FLOW_NAME=$(LEVEL) FLOW_ANTENNA_PINS=$(BUILD_DIR)/antenna_routed.txt FLOW_SRAM_LIB=$(SRAM_LIB) FLOW_SRAM_LEF=$(SRAM_LEF) \
              FLOW_FINAL_DIR=$(FINAL_DIR) FLOW_HOOKS=$(LAYOUT_HOOKS) \
              FLOW_SDC="$(SDC_FLOW)" FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(REPORTS) \
              FLOW_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt \
@@ -208,8 +222,32 @@ $(STAMPS)/9_global_route.$(GLOBAL_ROUTE_KEY): $(STAMPS)/8_clock_tree.$(CLOCK_TRE
 $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY): $(STAMPS)/9_global_route.$(GLOBAL_ROUTE_KEY)
 	$(call layout_stage,detail_route,$(BUILD_DIR)/9_global_route.odb,10_detail_route)
 
-$(STAMPS)/11_fill.$(FILL_KEY): $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY)
-	$(call layout_stage,fill,$(BUILD_DIR)/10_detail_route.odb,11_fill)
+# The open antenna check on a routed DEF: $(call antenna_check,DEF,NAME)
+# writes NAME.rpt and NAME.txt, the pins that break a rule
+define antenna_check
+	@mkdir -p $(LOGS) $(REPORTS)
+	@ANTENNA_DEF=$(1) ANTENNA_SRAM_LEF=$(SRAM_LEF) ANTENNA_REPORT=$(REPORTS)/$(2).rpt ANTENNA_LIST=$(BUILD_DIR)/$(2).txt \
+	  openroad -no_splash -exit scripts/antenna_check.tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	@grep "^antenna:" $(LOGS)/$(2).log
+endef
+
+$(STAMPS)/10_antenna_list.$(ANTENNA_LIST_KEY): $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY)
+	@rm -f $(STAMPS)/10_antenna_list.*
+	$(call antenna_check,$(BUILD_DIR)/10_detail_route.def,antenna_routed)
+	@touch $@
+
+$(STAMPS)/10_antenna_eco.$(ANTENNA_ECO_KEY): $(STAMPS)/10_antenna_list.$(ANTENNA_LIST_KEY)
+	$(call layout_stage,antenna_eco,$(BUILD_DIR)/10_detail_route.odb,10_antenna_eco)
+
+# After the ECO no pin may break a rule
+$(STAMPS)/10_antenna_clean.$(ANTENNA_CLEAN_KEY): $(STAMPS)/10_antenna_eco.$(ANTENNA_ECO_KEY)
+	@rm -f $(STAMPS)/10_antenna_clean.*
+	$(call antenna_check,$(BUILD_DIR)/10_antenna_eco.def,antenna_eco)
+	@[ ! -s $(BUILD_DIR)/antenna_eco.txt ] || { cat $(BUILD_DIR)/antenna_eco.txt; echo "antenna eco: pins still break a rule"; exit 1; }
+	@touch $@
+
+$(STAMPS)/11_fill.$(FILL_KEY): $(ROUTED_STAMP)
+	$(call layout_stage,fill,$(BUILD_DIR)/$(ROUTED_STAGE).odb,11_fill)
 
 $(STAMPS)/12_final.$(FINAL_KEY): $(STAMPS)/11_fill.$(FILL_KEY)
 	$(call layout_stage,final,$(BUILD_DIR)/11_fill.odb,12_final)
