@@ -246,6 +246,20 @@ $(STAMPS)/10_antenna_clean.$(ANTENNA_CLEAN_KEY): $(STAMPS)/10_antenna_eco.$(ANTE
 	@[ ! -s $(BUILD_DIR)/antenna_eco.txt ] || { cat $(BUILD_DIR)/antenna_eco.txt; echo "antenna eco: pins still break a rule"; exit 1; }
 	@touch $@
 
+# With the SRAM inputs' gate area cut a hundredfold, the same routed
+# layout must break the rules
+.PHONY: test-antenna-check
+test-antenna-check: $(ROUTED_STAMP)
+	@sed 's/ANTENNAGATEAREA 0.06 ;/ANTENNAGATEAREA 0.0006 ;/' $(SRAM_LEF) > $(BUILD_DIR)/small_gate.lef
+	@! cmp -s $(SRAM_LEF) $(BUILD_DIR)/small_gate.lef || { echo "antenna test: no gate area to cut in $(SRAM_LEF)"; exit 1; }
+	@$(MAKE) --no-print-directory antenna-check-small-gate SRAM_LEF=$(BUILD_DIR)/small_gate.lef
+	@[ -s $(BUILD_DIR)/antenna_small_gate.txt ] || { echo "antenna check passed SRAM inputs with a hundredth of their gate area"; exit 1; }
+	@echo "antenna check failed on the SRAM inputs with a hundredth of their gate area, as it must"
+
+.PHONY: antenna-check-small-gate
+antenna-check-small-gate:
+	$(call antenna_check,$(BUILD_DIR)/$(ROUTED_STAGE).def,antenna_small_gate)
+
 $(STAMPS)/11_fill.$(FILL_KEY): $(ROUTED_STAMP)
 	$(call layout_stage,fill,$(BUILD_DIR)/$(ROUTED_STAGE).odb,11_fill)
 
@@ -381,7 +395,8 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-final-floorplan check-pin-order test-pin-order-check check-supply check-equivalence \
                       check-reset check-scan-shift check-banned \
-                      $(if $(filter malanga_ewa,$(LEVEL)),check-port-trace check-release-equivalence)
+                      $(if $(filter malanga_ewa,$(LEVEL)),check-port-trace check-release-equivalence) \
+                      $(if $(filter $(LEVEL),$(ANTENNA_ECO_LEVELS)),test-antenna-check)
 
 .PHONY: signoff-level
 signoff:
