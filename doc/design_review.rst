@@ -326,8 +326,10 @@ held at 8 rows.
        longer tests its finding (B at v + ``ROWS``, and ``BOX.ROWS``
        written as 7 with a box of 8 rows). The mutant check runs on the
        derivative's first data.
-     - the generator's premise checks (``tests/gen_cases.py``), the
-       derivative's twelve runs and its mutant check, and
+     - the generator's premise checks (``tests/gen_cases.py``), each seen
+       to fail once on a bad input, the derivative's twelve runs and its
+       mutant check (general 25 of 30, one short of the bar, with an
+       equivalent survivor; listed in ``signoff/pending``), and
        ``make check-cases``, in which ``malanga_ewa``'s data written again
        equals the committed data, with its failing case
        ``make test-cases-check``

@@ -265,5 +265,6 @@ source, resets and scan. ``BOX.ROWS`` takes values up to 7, which at 8
 rows selects the whole window. A chip floorplan made for ``malanga_ewa``
 does not serve the derivative, because the outline and every pin
 position change, and the chip's timing must be run with the derivative's
-own views. The plan expects the ninth bank to add about 6 mW at the
-workload and the three extra lanes about 3 mW.
+own views. At the workload the derivative draws about 13 mW more than
+``malanga_ewa`` in the layout's own report (119.22 against 106.07 mW, run
+S15), most of it the ninth bank and the three extra lanes.

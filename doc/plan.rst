@@ -742,7 +742,11 @@ rotation bounds, late lines, the early window, the line drop and the
 column extent. The workload is 600 worst-case footprints with 8 rows of
 each kind, and the twelve runs together must finish within 40 s. The
 mutant check runs on the derivative's first data, before that data is
-settled, and must meet its bars with the twelve runs alone.
+settled, and must meet its bars with the twelve runs alone. It does not:
+at 8 rows the general draw catches 25 of 30, one short of its bar, on the
+first data and on the final data alike. The fifth survivor, the
+normalizer's pixel-flags load (line 185), is equivalent at the ports,
+which the proof does not decide in its time (``runs/``).
 
 Outline of the derivative
 -------------------------
@@ -776,6 +780,28 @@ an inclusive region in the east of the band (x 2250 to 3340 um, y 500 to
 1720 um). The port-0 gates are fixed as in release 1.1 (see Floorplan),
 and the ninth bank's gate goes in the row below it. The bank positions
 and the two placements that decided the region are in ``runs/``.
+
+Flow settings of the derivative
+-------------------------------
+
+Four of the derivative's settings differ from ``malanga_ewa``'s, each
+found at sign-off on its first layouts and fixed in the stage that made
+it (``runs/``).
+
+* The clock-tree stage removes placement regions before the tree is
+  built, because the builder balances a gated branch inside a region
+  poorly (the pixel FIFO's branch came 0.5 ns late).
+* The electrical repair at global route runs once more after setup
+  repair, with a 25% slew margin, because the routed estimate reads about
+  15% low on the long nets that setup repair's buffers drive.
+* The clock tree is aimed at 210 ps at the register pins at ss, against
+  250 ps, because at 8 rows its largest pin lands on the aim and tt reads
+  0.64 of ss after routing (the sign-off allows 150 ps at tt).
+* After detailed routing, OpenROAD's antenna check reads the routed DEF,
+  and an ECO stage puts a diode beside each input pin that it lists and
+  reroutes those nets. The layout tool's own check credits a gate with
+  the driver's diffusion where the net reaches it only through a higher
+  metal, which the sign-off's check does not.
 
 Pin order of the derivative
 ---------------------------
@@ -843,9 +869,12 @@ Power
 
 The requirements set no power target for the derivative. Its workload
 power is reported beside ``malanga_ewa``'s 105.98 mW (run R4), with the
-same breakdown by unit and kind. We expect about 6 mW more for the ninth
+same breakdown by unit and kind. We expected about 6 mW more for the ninth
 bank, its 5 mW count and its gated port clocks, and about 3 mW more for
-the three extra lanes.
+the three extra lanes. The layout's own report gives 119.22 mW against
+106.07 mW for ``malanga_ewa``'s layout (run S15, ``runs/``): the bank and
+the lanes add 7.1 and 2.9 mW as planned, and the clock tree, with more
+registers and a sharper aim, most of the other 3 mW.
 
 Hand-off and CI
 ---------------

@@ -85,6 +85,39 @@ N5     the derivative's workload                +0.545       1 fail      pass
 N6     clock slew aimed at 210 ps               +0.410       pass        pass
 =====  =======================================  ===========  ==========  ==========
 
+Antenna at a bank's write input
+-------------------------------
+
+The first whole sign-off of N6 (run S15, commit 6db396f) failed
+``antenna`` on one net::
+
+   fail nets: 1 nets break an antenna rule: net5641 on met4 at gen_bank[4].u_bank.u_sram/din0[16]
+        (ratio 801.33, at most 400.00)
+
+The net is a buffer that setup repair put in the middle channel of the
+north row, driving ``din0[16]`` of banks 3 and 4 along the north write
+channel, 1,027 um of wire. At x 2112 um the router changed met3 tracks
+with a 2.8 um met4 jog, so the part of the net east of it, with bank 4's
+pin, reaches the driver only through met4. OpenROAD's check, which the
+sign-off runs, then gives bank 4's gate no credit for the driver's
+diffusion and counts all of the net's met4 against it. The layout tool's
+own check credits the driver and reported nothing, as in run S5 of
+release 1.0 (``antenna.rst``).
+
+Keeping met4 out of both write channels (a routing obstruction over them
+in the floorplan) was tried first. The router then took the long south
+pins' nets and the write buses on met1 to met3 alone: 688 nets broke an
+antenna rule and 16 output pins missed the slew limit, so that was
+dropped. The flow now checks the derivative's routed DEF in OpenROAD
+(``scripts/antenna_check.tcl``), and an ECO stage (``flow/antenna_eco.tcl``)
+puts a diode at the row point nearest each listed pin, with every other
+cell locked, reroutes those nets and checks again. On S15's routed layout
+it added one diode, 215.6 um from the pin in the channel between banks 3
+and 4, the router left no violation, the open check found none, and the
+flow's final setup stayed at +0.410 ns. Its failing case, ``make
+test-antenna-check``, cuts the SRAM view's input gate area a hundredfold
+and must then find violations (302 pins on this layout).
+
 On N4, ``routing``, ``antenna`` and ``lvs`` passed as well (``--only
 drc,lvs,antenna,routing``); its DRC result is in the sign-off record.
 Power and drop at the derivative's workload, and the function checks, are
