@@ -13,7 +13,7 @@ KIT_UPDATE_KEY := $(call content_key,kit_update,kit/kit_update.py kit/banned_cel
 KIT_UPDATE_STAMP := $(KIT_UPDATE_DIR)/stamp.$(KIT_UPDATE_KEY)
 
 # Netlists whose banned instances are counted
-BANNED_NETLISTS ?= $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/final/$(DESIGN).v
+BANNED_NETLISTS ?= $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/final/$(LEVEL).v
 
 .PHONY: kit-update check-kit-update test-kit-check check-banned test-banned-check
 
