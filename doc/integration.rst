@@ -31,6 +31,11 @@ release  commit                        what it holds
 1.1.1    61b365e                       1.1's RTL, flow, layout and views, with
                                        the testbench runs extended; signed off
                                        under the release bars (run R4)
+1.2      c62c7a7 and later             ``malanga_ewa`` as in 1.1.1 (signed off
+                                       again, run S16) and the nine-bank
+                                       derivative ``malanga_ewa_r8``, whose
+                                       sign-off ends open on one mutant bar
+                                       (run S17)
 =======  ============================  ========================================
 
 The views of 1.1 and 1.1.1 are the same layout. The runs that sign each
@@ -176,7 +181,9 @@ configuration of the requirements: 8 rows walked in parallel, nine banks
 and an 8-line window, which serves rotations of about 0.3 degrees at 1:1
 instead of 0.24. It is built from the same RTL as ``malanga_ewa`` and
 shares its top module, so its cell name is also ``malanga_ewa``. A chip
-carries one of the two. Release 1.2 is not yet signed off.
+carries one of the two. Its whole sign-off (run S17) passes every check
+but the general mutant draw, which catches 25 of 30 against a bar of 26,
+so it ends open, not signed off (see the README).
 
 Views of the derivative
 -----------------------
@@ -265,6 +272,6 @@ source, resets and scan. ``BOX.ROWS`` takes values up to 7, which at 8
 rows selects the whole window. A chip floorplan made for ``malanga_ewa``
 does not serve the derivative, because the outline and every pin
 position change, and the chip's timing must be run with the derivative's
-own views. At the workload the derivative draws about 13 mW more than
-``malanga_ewa`` in the layout's own report (119.22 against 106.07 mW, run
-S15), most of it the ninth bank and the three extra lanes.
+own views. At the workload the derivative draws 118.60 mW at sign-off
+(run S17) against 105.98 mW for ``malanga_ewa`` (run S16), most of the
+difference in the ninth bank and the three extra lanes.

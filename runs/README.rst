@@ -58,6 +58,9 @@ N3    derivative, placement regions removed before the clock tree               
 N4    derivative, electrical repair again after timing repair                   sign-off       0.501   0      0.089  --        0    47,844 / 44.5  ``closure_r8.rst``
 N5    derivative placed at its own workload (data at 8 rows)                    final          0.545   0      0.107  --        0    47,359 / 44.5  ``closure_r8.rst``
 N6    derivative, clock slew aimed at 210 ps                                    sign-off       0.732   0      0.104  --        0    48,099 / 44.5  ``closure_r8.rst``
+S15   derivative, first whole run, 6db396f: stopped after antenna FAIL (1 net)  sign-off       0.732   0      0.104  --        0    48,099 / 44.5  ``closure_r8.rst``
+S16   malanga_ewa at release 1.2, cbedea9: PASS, 30 passed, record 18/18        sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+S17   derivative with the antenna ECO, --record, c62c7a7: OPEN on mutants       sign-off       0.731   0      0.104  --        0    48,100 / 44.5  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

@@ -3,17 +3,35 @@
 Malanga-EWA is the elliptical weighted-average antialiasing prefilter of
 an SD DVE processor. For each output pixel it takes a footprint (a source
 center and three ellipse coefficients), reads the source samples under the
-ellipse from eight line banks, weights each by a Gaussian of its elliptical
-radius and divides by the weight sum. It is one flat block, `malanga_ewa`,
-on sky130hd at 81 MHz, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
-banks and 39,363 synthesized cells, and it delivers one 4:2:2 pixel every
-six cycles (13.5 Mpixel/s).
+ellipse from its line banks, weights each by a Gaussian of its elliptical
+radius and divides by the weight sum. It is one flat block on sky130hd at
+81 MHz that delivers one 4:2:2 pixel every six cycles (13.5 Mpixel/s).
 
-![Routed layout: met2 to met4 and the SRAM outlines](doc/layout.png)
+One RTL builds two levels, both with the top module `malanga_ewa`. The
+define `EWA_ROWS` sets `ROWS`, the rows walked in parallel, and `make
+LEVEL=...` selects the level's design description, build folder
+`build/LEVEL`, flow settings (`flow/levels/LEVEL.tcl`) and test data.
 
-The picture shows the layout of releases 1.1 and 1.1.1, run S12 (commit 4c3feb0), with
-the routing layers met2 to met4 and the SRAMs, drawn by
+| level | `ROWS` | banks | lanes | synthesized cells | die | configuration | test data |
+|---|---|---|---|---|---|---|---|
+| `malanga_ewa` (release 1.1.1) | 7 | 8 | 21 | 39,371 | 3184.58 x 2102.56 um, 6.696 mm2 | `signoff/malanga_ewa.toml`, `design.json` | `tests/cases/RUN/` |
+| `malanga_ewa_r8` (release 1.2, the nine-bank derivative) | 8 | 9 | 24 | 42,017 | 3368.58 x 2216.80 um, 7.467 mm2 | `signoff/malanga_ewa_r8.toml`, `designs/malanga_ewa_r8.json` | `tests/cases/r8/RUN/` |
+
+The banks are `sky130_sram_2kbyte_1rw1r_32x512_8`. The derivative is the
+configuration that the requirements describe, with an 8-line window that
+serves rotations of about 0.3 degrees at 1:1 (0.24 for `malanga_ewa`).
+
+![Routed layout of malanga_ewa: met2 to met4 and the SRAM outlines](doc/layout.png)
+
+The picture shows the layout of releases 1.1 and 1.1.1, run S12 (commit
+4c3feb0), with the routing layers met2 to met4 and the SRAMs, drawn by
 `make layout-picture`.
+
+![Routed layout of malanga_ewa_r8](doc/layout_r8.png)
+
+The derivative's layout, run S17 (commit c62c7a7), drawn by `make
+layout-picture LEVEL=malanga_ewa_r8`. The ninth bank stands at the west
+end of the band, and the normalizer and pixel FIFO east of the middle.
 
 ## Releases
 
@@ -21,13 +39,15 @@ Each release is named by its commit on `main`; no instruction needs a
 tag. To build an older release, check out its commit and run `make`
 there (for release 1.0: `git checkout a3c68b7`, then `make`, which builds
 its frozen close, the ECO of the kit update on it and both view sets).
-The head of `main` builds and signs off the latest release alone.
+The head of `main` builds and signs off both levels: `malanga_ewa` as
+released in 1.1.1, and the derivative `malanga_ewa_r8` of release 1.2.
 
 | release | commit | holds | sign-off |
 |---|---|---|---|
 | 1.0 | a3c68b7 | the frozen close and the ECO of the kit update on it, two view sets | R1: `--release` on a clean checkout, `SIGNOFF PASS` for both configurations |
 | 1.1 | 15e2b1d | power recovery: SRAM port gates, register gating, a new layout native on the updated kit | R2: `--release`, `SIGNOFF FAIL` on the general mutant draw alone (25 of 30, bar 26); signed off outside a release with three extra runs (S13, ced7cb6, `SIGNOFF PASS`) |
 | 1.1.1 | 61b365e | the RTL, flow and layout of 1.1, with the twelve testbench runs extended | R4: `--release` on a clean checkout, `SIGNOFF PASS` (30 passed; general mutants 26 of 30, control 18 of 20; record 18 of 18) |
+| 1.2 (open) | cbedea9 (S16) and c62c7a7 (S17); head of `main` | `malanga_ewa` as in 1.1.1, and the nine-bank derivative `malanga_ewa_r8` | S16: `malanga_ewa`, `SIGNOFF PASS` (30 passed, record 18 of 18, figures equal to R4's); S17: `malanga_ewa_r8`, `SIGNOFF OPEN` (28 passed, open: the general mutant draw, 25 of 30 against 26) |
 
 Release 1.1 recovers power with the interface of release 1.0. Each SRAM
 port is clocked only in the cycles in which it is selected, twelve clock
@@ -59,6 +79,20 @@ draw and 18 of 20 in the control draw (run R4 under `--release`,
 [runs/signoff.rst](runs/signoff.rst)), and the ports still equal 1.0's
 on all twelve runs.
 
+Release 1.2 adds the nine-bank derivative `malanga_ewa_r8` beside
+`malanga_ewa`, which stays as released in 1.1.1: its synthesized netlist
+and its placed layout are byte-identical to 1.1.1's, and the project's
+equivalence check proves the netlist equal to 1.1.1's RTL. The derivative
+is built from the same RTL with `EWA_ROWS=8`, on its own outline (frozen
+at commit 952854b, with the RTL freeze: the define is the derivative's
+only RTL change) and with a designed pin order
+([doc/malanga_ewa_r8.pins](doc/malanga_ewa_r8.pins)). Its testbench data
+is written at 8 rows by the model, with every window-dependent scenario
+derived again and checked for its premise. It is not signed off: its whole
+sign-off on a clean checkout of c62c7a7 (run S17, `--record`) ended in
+`SIGNOFF OPEN`, with 28 checks passed and the general mutant draw at 25
+of 30, one short of its bar, in `signoff/pending` (see the status).
+
 Power and IR drop count each SRAM at what its typical Liberty gives at the
 workload's activity plus the specification's 5 mW, which the sign-off
 command adds to every instance. In 1.1 the eight SRAMs take 54.2 mW of the
@@ -72,56 +106,82 @@ so SRAM paths and power are estimates. Both columns are timed with the
 updated Liberty and the raised extraction rules. Each figure names its
 run; the runs are in [runs/](runs/README.rst).
 
-| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 and 1.1.1, one layout (S12, commit 4c3feb0) |
-|---|---|---|---|
-| power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) |
-| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) |
-| setup margin kept for later ECOs | at least 0.37 ns at ss (release 1.1) | -- | +0.730 ns (S12) |
-| hold | at ff as well, 50 ps uncertainty | hold slack +0.099 ns (S11) | hold slack +0.094 ns (S12) |
-| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S11) | the same (S12) |
-| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S11) | met (S12) |
-| clock-pin slew | at most 150 ps at tt | 100 ps (S11) | 138 ps (S12) |
-| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S11, bench `workload`) | 6.000 (S12) |
-| latency | at most 24 cycles | 23 cycles (S11) | 23 cycles (S12) |
-| bypass latency | exactly 2 cycles | 2 cycles (S11) | 2 cycles (S12) |
-| ports | as release 1.0, cycle for cycle on the twelve runs | -- | equal on all twelve runs (port-trace check, S12) |
-| utilization | about 44% | 44.4% (S11) | 44.7% (S12) |
-| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 | die 3184.6 x 2102.6 um, 6.696 mm2 (S11) | the same die and core (S12) |
-| pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) |
-| layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) |
-| static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) |
-| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 |
-| kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) |
-| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`) |
+| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 and 1.1.1, one layout (S12, commit 4c3feb0) | derivative `malanga_ewa_r8` (S17, commit c62c7a7) |
+|---|---|---|---|---|
+| power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) | 118.60 mW, 61.1 of it in the SRAMs; the derivative has no power target (S17) |
+| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) | setup slack +0.731 ns (S17) |
+| setup margin kept for later ECOs | at least 0.37 ns at ss (release 1.1) | -- | +0.730 ns (S12) | +0.731 ns (S17) |
+| hold | at ff as well, 50 ps uncertainty | hold slack +0.099 ns (S11) | hold slack +0.094 ns (S12) | hold slack +0.104 ns (S17) |
+| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S11) | the same (S12) | both modes met at every corner, 45 of 45 items (S17) |
+| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S11) | met (S12) | met (S17) |
+| clock-pin slew | at most 150 ps at tt | 100 ps (S11) | 138 ps (S12) | 125 ps (S17) |
+| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S11, bench `workload`) | 6.000 (S12) | 6.000 (S17) |
+| latency | at most 24 cycles | 23 cycles (S11) | 23 cycles (S12) | 23 cycles (S17) |
+| bypass latency | exactly 2 cycles | 2 cycles (S11) | 2 cycles (S12) | 2 cycles (S17) |
+| ports | as release 1.0, cycle for cycle on the twelve runs | -- | equal on all twelve runs (port-trace check, S12) | -- (no earlier release of this level) |
+| utilization | about 44% | 44.4% (S11) | 44.7% (S12) | 44.5% (S17) |
+| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 | die 3184.6 x 2102.6 um, 6.696 mm2 (S11) | the same die and core (S12) | die 3368.58 x 2216.80 um, 7.467 mm2, core 1.60:1, frozen at 952854b; the limits hold no die goal for it yet (S17) |
+| pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) | equal to the designed `doc/malanga_ewa_r8.pins` (pin-order check, S17) |
+| layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) | as specified (S17) |
+| static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) | 0.068% worst (1.22 mV, S17) |
+| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration (S17) |
+| kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) | 0 banned in the synthesized and final netlists; native (S17) |
+| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) | clean (S17) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`) | 12 runs at 8 rows pass; 100% of lines, 95.8% of branches; 25 of 30 (bar 26, open) and 18 of 20 mutants (S17) |
 
 ## Status
 
-Closed: the specification with its release 1.1 section, the review table
-with findings P1 to P5, the RTL changes of 1.1 (RTL freeze at commit
-625aa9e: the SRAM port gates of 82c8816 and the register gating of
-625aa9e), the port-trace comparison with 1.0 on the twelve runs as they
-now stand, the flow on the updated kit with pins from the committed order
-and the port-0 gates placed beside their pins, the power budget and each
-lever's measured saving ([runs/power.rst](runs/power.rst)), the hand-off
-views and reports, the twelve runs extended so that they catch the two
-survivors new in 1.1, the mutant bars with the twelve runs alone, and CI.
-The outline is the frozen one of 1.0 (commit 9e27fa8), held by the
-specification's limit on die area.
+Figures of `malanga_ewa` come from runs S12 and R4 (1.1, 1.1.1) and S16
+(commit cbedea9, release 1.2), those of the derivative from run S17
+(commit c62c7a7).
 
-Release 1.1.1 is signed off under the release bars: `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 61b365e (run R4) ended in
-`SIGNOFF PASS`, 30 checks passed, every recorded figure within its record
-(18 of 18), and the project's own checks passed after it
-([runs/signoff.rst](runs/signoff.rst)).
+Closed for `malanga_ewa`: everything that its targets and the release
+bars require. `make signoff-level LEVEL=malanga_ewa` on a clean checkout
+of cbedea9 (run S16) ended in `SIGNOFF PASS`, 30 checks passed, every
+figure equal to R4's and within its record (18 of 18), and the project's
+own checks passed after it, the port traces against 1.0 and the
+synthesized netlist's proof against 1.1.1's RTL among them. Its
+synthesized netlist (sha256 3d6c899c1ead6b81...) and its placed layout are
+byte-identical to 1.1.1's.
 
-Open: nothing that a target or the release bars require. The weaknesses
-below stay.
+Closed for the derivative `malanga_ewa_r8`: the level plumbing (D2, D3),
+the data at 8 rows with its premise checks (D1), the trial synthesis
+(42,017 cells, D5), the outline and RTL freeze (commit 952854b: die
+3368.58 x 2216.80 um, 7,467,468 um2), the floorplan with the ninth bank,
+the designed pin order, the layout's closure classes
+([runs/closure_r8.rst](runs/closure_r8.rst)), the hand-off views with
+`r8` in their names, power by unit and kind, CI for both levels side by
+side (D4) and `make signoff` for both. Its whole sign-off on a clean
+checkout of c62c7a7 (run S17, `--record`) passed every check but the
+general mutant draw: timing in both modes at every corner (setup +0.731
+ns at ss, hold +0.104 ns at ff), clocks, port budgets, electrical limits,
+antennas, the static drop, DRC and LVS, with 28 checks passed. The
+project's own checks that ran after it passed. The banned-cell count could
+not read the final netlist there, and stopped the list before the antenna
+check's failing case, because `kit/kit.mk` still named it by the
+cell and not by the level; with that name mended (commit 9956219)
+the count on S17's build read 0 banned instances in 42,017 synthesized and
+48,109 final cells, and the antenna check's failing case ran as it must.
+Its record rows are in `runs/signoff.csv`.
 
-The requirements plan nine SRAMs. The trial synthesis set `ROWS`, the rows
-walked in parallel, to 7 by the plan's own rule (the count nearest 38,000),
-so the block has eight banks and a 7-line window, which serves rotations
-of about 0.24 degrees at 1:1 instead of 0.3.
+The two levels were signed off on two commits, S16 on cbedea9 and S17 on
+c62c7a7, one after the other. The commits between them add only the
+derivative's antenna stages, their failing case and documents, and
+`malanga_ewa`'s stage keys are equal at both, so its build is the same;
+no run of `make signoff` for both levels on one commit was made in this
+release.
+
+Open: the derivative's general mutant draw. At 8 rows it catches 25 of 30,
+one short of its bar of 26, on the first data and on the final data alike,
+so the derivative's whole sign-off ends in `SIGNOFF OPEN` with that row in
+`signoff/pending`, not in `SIGNOFF PASS`. The new survivor, the
+normalizer's pixel-flags load (line 185, its condition inverted), is
+equivalent at the ports: the luma and chroma sums of a footprint carry the
+same flags, and `model/tests/test_normalizer_flags.py` enumerates 294,912
+patterns of sums, stale states and core resets without a difference at
+the ports. The proof does not decide it within its time, so the check
+counts it as a survivor. No test can catch it, and the design and the
+draw stay as they are. The other four survivors are 1.0's, below.
 
 Findings on release 1.0, worked through on its own RTL and netlists
 ([runs/signoff.rst](runs/signoff.rst)):
@@ -170,6 +230,21 @@ Known weaknesses:
 - The IR drop is computed with the block's met5 straps as ideal supplies,
   because the chip's grid continues over them; the chip's own drop adds.
 - SRAM timing and power rest on the macro's typical view only.
+- The derivative's branch coverage is 95.8% (298 of 311): beside the hold
+  sides of gated registers, the then-arm of the `BOX.ROWS` clamp cannot
+  be reached at 8 rows, since no 3-bit value exceeds `ROWS`.
+- The layout tool's own antenna check passed a net that the sign-off
+  failed (a met4 jog between met3 tracks, run S15). The derivative's flow
+  checks its routed DEF in OpenROAD and adds diodes by ECO; `malanga_ewa`'s
+  flow keeps 1.1.1's stages and relies on the sign-off's check, which its
+  layout passes.
+- The placer puts both bypass stages near the middle of the band, in both
+  levels, rather than one at each edge as first planned; the bypass
+  budgets are met.
+- The antenna ECO places its diode at the row point nearest the listed
+  pin, which for a bank's write input in the write channel is a row of the
+  channel between two banks (215.6 um from the pin on the derivative's
+  layout); the open check after it is what proves the cure.
 
 ## Building and testing
 
@@ -177,28 +252,37 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, the port-trace comparison with release 1.0,
-the check that each scenario written for a fault catches it, the flow
-through detailed placement with its supply check, the floorplan check,
-equivalence of the placed netlist with the RTL, the kit update with its
-check and the banned-cell count, the sign-off command's early check on
-the placed design, and the project's four-state reset and scan shift
-simulations. Each of the project's own checks is also run on a bad input
-and must fail there. On a fresh clone of c035ac0 with an empty HOME it
-passed its 11 steps in 14 minutes.
+It runs the two levels side by side, each in its own build folder
+(`build/ci/LEVEL`). For each it runs the model's tests at the level's
+rows, the sign-off command's lock, design, bench, coverage and mutant
+checks, the check that the level's data regenerated equals the committed
+data and that the testbench refuses the other level's data, the
+scenario-fault check, the flow through detailed placement with its
+supply check, the floorplan check, equivalence of the placed netlist with
+the RTL, the kit update with its check and the banned-cell count, the
+sign-off command's early check on the placed design, and the project's
+four-state reset and scan shift simulations. `malanga_ewa` adds the
+port-trace comparison with release 1.0 and the proof of its synthesized
+netlist against release 1.1.1's RTL. Each of the project's own checks is
+also run on a bad input and must fail there. On a fresh clone of f93bd9e
+with an empty HOME it passed its 23 steps (12 for `malanga_ewa`, 11 for
+the derivative) in 18 minutes 46 seconds, both levels in 1,109 s, with a
+whole sign-off running beside it on 8 threads.
 
 | target | result |
 |---|---|
-| `make` | synthesis to GDS on the updated kit, and the hand-off views and reports (`make handoff`) |
+| `make` | synthesis to GDS on the updated kit, and the hand-off views and reports (`make handoff`), of `LEVEL` (`malanga_ewa` by default, or `malanga_ewa_r8`) |
 | `make synth` ... `make place` ... `make final` | one stage each, from the checkpoint of the one before |
 | `make kit-update` | the updated kit, written from the installed one and checked |
-| `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
-| `make check-port-trace` | the ports of the twelve runs against release 1.0's, cycle for cycle |
+| `make bench`, `make bench-sim` | the twelve testbench runs of the level in Verilator and in the simulator |
+| `make check-cases`, `make test-level-check` | the level's data regenerated against the committed data, and the testbench refusing another level's data |
+| `make check-port-trace` | the ports of `malanga_ewa`'s twelve runs against release 1.0's, cycle for cycle |
+| `make check-release-equivalence` | `malanga_ewa`'s synthesized netlist proved equal to release 1.1.1's RTL |
 | `make check-scenario-faults` | each scenario written for a fault fails on an RTL copy with that fault, in Verilator and in the simulator, and the other runs pass |
-| `make power-report POWER_STAGE=8_clock_tree` | power of a saved stage at the workload, by unit and kind |
+| `make power-report POWER_STAGE=final` | power of a saved stage at the workload, by unit and kind |
 | `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
-| `make signoff` | everything from a clean checkout: the layout, its sign-off, then the project's own checks |
+| `make design-pins` | the derivative's designed pin order, written again from its die |
+| `make signoff` | everything from a clean checkout, for both levels in turn: the layout, its sign-off, then the project's own checks (`make signoff-level LEVEL=...` for one) |
 
 A stage is redone when the content of its inputs changes. `build/` may be
 a link to a scratch disk.
@@ -212,14 +296,16 @@ and equivalence tools named in [tools/README.rst](tools/README.rst).
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan,
-  clocking, the kit update and release 1.1's power recovery
+  clocking, the kit update, release 1.1's power recovery and release 1.2's
+  nine-bank derivative
 - [doc/interface.rst](doc/interface.rst): ports, registers, and what happens
   where requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   what covers each
 - [doc/integration.rst](doc/integration.rst): notes for chip integration,
   the views, and what changed from release 1.0
-- [doc/malanga_ewa.pins](doc/malanga_ewa.pins): the pin order, for the
-  neighbors
+- [doc/malanga_ewa.pins](doc/malanga_ewa.pins) and
+  [doc/malanga_ewa_r8.pins](doc/malanga_ewa_r8.pins): the pin orders of
+  the two levels, for the neighbors
 - [runs/](runs/README.rst): the table of layout and sign-off runs and a
   record of each run that decided something
