@@ -264,10 +264,11 @@ sign-off command's early check on the placed design, and the project's
 four-state reset and scan shift simulations. `malanga_ewa` adds the
 port-trace comparison with release 1.0 and the proof of its synthesized
 netlist against release 1.1.1's RTL. Each of the project's own checks is
-also run on a bad input and must fail there. On a fresh clone of f93bd9e
+also run on a bad input and must fail there. On a fresh clone of 37e9604
 with an empty HOME it passed its 23 steps (12 for `malanga_ewa`, 11 for
-the derivative) in 18 minutes 46 seconds, both levels in 1,109 s, with a
-whole sign-off running beside it on 8 threads.
+the derivative) in 18 minutes 19 seconds, the two levels side by side in
+1,080 s. An earlier run on f93bd9e, beside a whole sign-off on 8 threads,
+took 18 minutes 46 seconds.
 
 | target | result |
 |---|---|
