@@ -118,3 +118,10 @@ max = 24
 figure = "bench_bypass_latency_cycles"
 min = 2
 max = 2
+
+# outline frozen at the derivative's RTL freeze: 44% utilization, about
+# 1.6:1, long side east-west (die 3368.58 x 2216.80 um)
+[[goal]]
+figure = "die_area_um2"
+min = 7460000
+max = 7470000
