@@ -69,7 +69,9 @@ include tools/tools.mk
 include tests/bench.mk
 include tests/port_trace.mk
 include tests/scenario_faults.mk
+include tests/flags_contract.mk
 include ci.mk
+include formal/formal.mk
 
 # Every layout reads the foundry's kit update
 export FLOW_KIT_DIR = $(abspath $(KIT_UPDATE_DIR))
@@ -97,11 +99,13 @@ DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
 CLOCK_TREE_KEY := $(call content_key,$(DETAIL_PLACE_KEY),flow/clock_tree.tcl)
 GLOBAL_ROUTE_KEY := $(call content_key,$(CLOCK_TREE_KEY),flow/global_route.tcl)
 DETAIL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl $(LAYOUT_HOOKS))
-# Levels whose routed layout the open antenna check reads, with diodes
-# added where it finds an input pin unprotected
+# The open antenna check reads every level's routed layout. On the levels
+# named here, an ECO adds diodes where it finds an input pin unprotected;
+# on the others its list is a report, and the layout goes on unchanged.
 ANTENNA_ECO_LEVELS := malanga_ewa_r8
-ifneq ($(filter $(LEVEL),$(ANTENNA_ECO_LEVELS)),)
 ANTENNA_LIST_KEY := $(call content_key,$(DETAIL_ROUTE_KEY),scripts/antenna_check.tcl)
+ANTENNA_LIST_STAMP = $(STAMPS)/10_antenna_list.$(ANTENNA_LIST_KEY)
+ifneq ($(filter $(LEVEL),$(ANTENNA_ECO_LEVELS)),)
 ANTENNA_ECO_KEY := $(call content_key,$(ANTENNA_LIST_KEY),flow/antenna_eco.tcl)
 ANTENNA_CLEAN_KEY := $(call content_key,$(ANTENNA_ECO_KEY),scripts/antenna_check.tcl)
 ROUTED_STAGE := 10_antenna_eco
@@ -231,9 +235,10 @@ define antenna_check
 	@grep "^antenna:" $(LOGS)/$(2).log
 endef
 
-$(STAMPS)/10_antenna_list.$(ANTENNA_LIST_KEY): $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY)
+$(ANTENNA_LIST_STAMP): $(STAMPS)/10_detail_route.$(DETAIL_ROUTE_KEY)
 	@rm -f $(STAMPS)/10_antenna_list.*
 	$(call antenna_check,$(BUILD_DIR)/10_detail_route.def,antenna_routed)
+	$(if $(filter $(LEVEL),$(ANTENNA_ECO_LEVELS)),,@echo "antenna: a report only at $(LEVEL); the layout goes on as routed")
 	@touch $@
 
 $(STAMPS)/10_antenna_eco.$(ANTENNA_ECO_KEY): $(STAMPS)/10_antenna_list.$(ANTENNA_LIST_KEY)
@@ -260,7 +265,7 @@ test-antenna-check: $(ROUTED_STAMP)
 antenna-check-small-gate:
 	$(call antenna_check,$(BUILD_DIR)/$(ROUTED_STAGE).def,antenna_small_gate)
 
-$(STAMPS)/11_fill.$(FILL_KEY): $(ROUTED_STAMP)
+$(STAMPS)/11_fill.$(FILL_KEY): $(ROUTED_STAMP) $(ANTENNA_LIST_STAMP)
 	$(call layout_stage,fill,$(BUILD_DIR)/$(ROUTED_STAGE).odb,11_fill)
 
 $(STAMPS)/12_final.$(FINAL_KEY): $(STAMPS)/11_fill.$(FILL_KEY)
@@ -388,15 +393,21 @@ test-floorplan-check: place
 # The whole sign-off of each level in turn, each followed by the project's
 # own checks of what the command does not measure: floorplan and
 # utilization of the final layout, pin order, supplies, equivalence,
-# four-state reset and scan shift simulations and banned cells, and for
-# malanga_ewa its ports against release 1.0 and its netlist against
-# release 1.1.1. A failure of one part does not stop the others.
+# four-state reset and scan shift simulations, banned cells, the open
+# antenna check's failing case and the sum contract over the bench runs;
+# for malanga_ewa its ports against release 1.0 and its netlist against
+# release 1.1.1, and for the derivative the proof of the mutant at
+# normalizer line 185 and its failing case. A failure of one part does
+# not stop the others.
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+# Flags for both levels, and SIGNOFF_FLAGS_<level> for one level alone,
+# such as SIGNOFF_FLAGS_malanga_ewa=--release
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-final-floorplan check-pin-order test-pin-order-check check-supply check-equivalence \
-                      check-reset check-scan-shift check-banned \
+                      check-reset check-scan-shift check-banned test-antenna-check \
+                      check-flags-contract test-flags-contract-check \
                       $(if $(filter malanga_ewa,$(LEVEL)),check-port-trace check-release-equivalence) \
-                      $(if $(filter $(LEVEL),$(ANTENNA_ECO_LEVELS)),test-antenna-check)
+                      $(if $(filter malanga_ewa_r8,$(LEVEL)),prove-normalizer-flags test-normalizer-flags-proof)
 
 .PHONY: signoff-level
 signoff:
@@ -408,9 +419,16 @@ signoff:
 
 signoff-level: handoff
 	@status=0; \
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(LEVEL)) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory report-bypass-legs || status=1; \
 	exit $$status
+
+# The ss setup slack and length of the bypass's two legs, from the final
+# DEF and the sign-off's slow-corner timing facts
+.PHONY: report-bypass-legs
+report-bypass-legs:
+	python3 scripts/bypass_legs.py $(FINAL_DIR)/$(LEVEL).def $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/sta.tsv
 
 # The committed pin order against the one that a final layout gives
 PIN_ORDER_COMMITTED := doc/$(LEVEL).pins

@@ -5,7 +5,7 @@ CI_DIR ?= $(CI_ROOT)/$(LEVEL)
 CI_STEPS_malanga_ewa := model function cases port-trace scenario-faults place floorplan equivalence kit signoff-early \
                         reset scan-shift
 CI_STEPS_malanga_ewa_r8 := model function cases scenario-faults place floorplan equivalence kit signoff-early \
-                           reset scan-shift
+                           reset scan-shift flags
 CI_STEPS := $(CI_STEPS_$(LEVEL))
 
 include tools/equivalence.mk
@@ -17,7 +17,7 @@ FUNCTIONAL_NETLIST = $(BUILD_DIR)/7_detail_place_functional.v
 SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 
 .PHONY: ci ci-level ci-model ci-function ci-cases ci-port-trace ci-scenario-faults ci-place ci-floorplan ci-equivalence ci-kit \
-        ci-signoff-early ci-reset ci-scan-shift \
+        ci-signoff-early ci-reset ci-scan-shift ci-flags \
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check check-release-equivalence \
         test-release-equivalence-check check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
@@ -134,6 +134,15 @@ ci-reset: check-reset test-reset-check
 ci-kit: check-kit-update test-kit-check placed-netlist
 	@$(MAKE) --no-print-directory check-banned BANNED_NETLISTS="$(NETLIST) $(PLACED_NETLIST)"
 	@$(MAKE) --no-print-directory test-banned-check BANNED_TEST_NETLIST=$(PLACED_NETLIST)
+
+# The proof that the mutant at normalizer line 185 changes no output of
+# the pixel path under the sum contract, its failing case, and the
+# contract over the bench runs of both levels, with its failing case. The
+# derivative's CI runs it, since its chain of steps is the shorter; the
+# other level's bench runs in a folder of its own.
+ci-flags: prove-normalizer-flags test-normalizer-flags-proof check-flags-contract test-flags-contract-check
+	@$(MAKE) --no-print-directory check-flags-contract LEVEL=malanga_ewa BUILD_DIR=$(CI_ROOT)/flags_malanga_ewa \
+	  BENCH_DIR=$(CI_ROOT)/flags_malanga_ewa/bench
 
 # Shift through every scan chain of the placed netlist, then one capture
 ci-scan-shift: check-scan-shift test-scan-shift-check test-scan-capture-check

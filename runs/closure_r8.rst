@@ -118,6 +118,41 @@ flow's final setup stayed at +0.410 ns. Its failing case, ``make
 test-antenna-check``, cuts the SRAM view's input gate area a hundredfold
 and must then find violations (302 pins on this layout).
 
+Where the diode stands
+^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/antenna_diode_site.py`` measures the ECO's diode against its pin
+on a final DEF. On the final layout of run S17 (commit c62c7a7)::
+
+   antenna_eco_diode_0 on net5641: pin gen_bank[4].u_bank.u_sram/din0[16] (met4) at (2448.23, 2153.07) um;
+     diode at (2234.22, 2143.36), 214.0 um in x, 9.7 um in y, 223.7 um apart
+   SRAM outline (2239.28, 1737.06) to (2922.38, 2153.60), orientation FS
+   nearest row site straight below the pin: 423.2 um; no row above it;
+     nearest beside the SRAM at the pin's height: 214.6 um
+   routed length by layer: met1 967.2 um, met2 75.9 um, met3 12.0 um, met4 1.9 um
+
+The diode stands at the legal site nearest the pin. The pin is on the
+north edge of bank 4, and the north banks lie flush with the core's north
+edge, so no row lies above the pin. Below it the SRAM itself covers the
+rows for 416.5 um, and the first row under the bank is 423.2 um away. The
+nearest rows are those of the channel between banks 3 and 4, at the
+bank's west edge, 214.6 um from the pin. No halo is set on the SRAMs, and
+the channel's soft placement blockage (x 2179.48 to 2239.28 um, y 2116.16
+to 2153.60 um) keeps only the global placer out, so the ECO's
+legalization put the diode in it, 4 um from the row point that the ECO
+asked for (215.6 um from the pin as the ECO measures it, 223.7 um to the
+placed cell's origin).
+
+The rerouted net joins the diode to the pin as follows. A li1 contact and
+a met2 drop of 8.8 um from the diode reach a met1 run at y 2168.0 um,
+above the SRAMs' north edge. That run goes 202.4 um east to x 2436.4 um.
+From there, met2 falls 14.6 um, met3 runs 11.8 um east and met4 falls
+0.6 um onto the pin. The same met1 run carries the net west to bank 3's
+pin and the driver. The gate joins the routed net only through met4 at
+the pin, and by the time met4 is etched the diode is on the net through
+met1 and met2, so it protects the gate at the one step at which the
+net's metal reaches it. The open check finds no violation after the ECO.
+
 On N4, ``routing``, ``antenna`` and ``lvs`` passed as well (``--only
 drc,lvs,antenna,routing``); its DRC result is in the sign-off record.
 Power and drop at the derivative's workload, and the function checks, are
