@@ -470,3 +470,6 @@ clean:
 .PHONY: tables
 tables:
 	python3 model/gen_tables.py
+
+# Attempts of the equivalence tool on the mutant at normalizer line 185
+include tools/mutant_equivalence.mk
