@@ -13,6 +13,10 @@
 # test-normalizer-flags-proof: the failing case. The same proof, with a
 # chroma sum that takes other flags than its luma sum, must end in a
 # difference.
+# prove-flags-contract-whole: an attempt, not a check, at proving the
+# contract on the whole block. Its model does not build yet: writing the
+# AIGER stops on a combinational loop that the clock-gate latches close
+# through the sampled clocks.
 
 FORMAL_DIR ?= $(BUILD_DIR)/formal
 FORMAL_SECONDS ?= 1200
@@ -75,3 +79,15 @@ prove-normalizer-flags:
 
 test-normalizer-flags-proof:
 	$(call formal_proof,$(FORMAL_DIR)/broken_contract,-DBREAK_CONTRACT,different)
+
+.PHONY: prove-flags-contract-whole
+prove-flags-contract-whole:
+	@rm -rf $(FORMAL_DIR)/contract_whole
+	@mkdir -p $(FORMAL_DIR)/contract_whole
+	@sed -e 's|@DEFINES@|$(LEVEL_DEFINE_OPTIONS)|' -e 's|@FILES@|$(RTL_FILES)|' -e 's|@OUT@|$(FORMAL_DIR)/contract_whole/model|g' \
+	  formal/contract_whole.yosys > $(FORMAL_DIR)/contract_whole/model.ys
+	@yosys -q -l $(FORMAL_DIR)/contract_whole/yosys.log -s $(FORMAL_DIR)/contract_whole/model.ys > /dev/null 2>&1 \
+	  || { grep ERROR $(FORMAL_DIR)/contract_whole/yosys.log | tail -1; echo "formal: the model of the whole block was not built"; exit 1; }
+	@sed -e 's|@OUT@|$(FORMAL_DIR)/contract_whole/model|' -e 's|@SECONDS@|3300|' formal/proof.abc > $(FORMAL_DIR)/contract_whole/prove.abc
+	@yosys-abc -f $(FORMAL_DIR)/contract_whole/prove.abc > $(FORMAL_DIR)/contract_whole/prove.log 2>&1; tail -3 $(FORMAL_DIR)/contract_whole/prove.log
+	@grep -q "^Property proved" $(FORMAL_DIR)/contract_whole/prove.log || { echo "formal: the contract was not proved"; exit 1; }
