@@ -396,9 +396,10 @@ test-floorplan-check: place
 # four-state reset and scan shift simulations, banned cells, the open
 # antenna check's failing case and the sum contract over the bench runs;
 # for malanga_ewa its ports against release 1.0 and its netlist against
-# release 1.1.1, and for the derivative the proof of the mutant at
-# normalizer line 185 and its failing case. A failure of one part does
-# not stop the others.
+# release 1.1.1, and for the derivative the two proofs of the mutant at
+# normalizer line 185 (the pixel path under the sum contract, and the
+# contract on the whole block), each with its failing case. A failure of
+# one part does not stop the others.
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 # Flags for both levels, and SIGNOFF_FLAGS_<level> for one level alone,
 # such as SIGNOFF_FLAGS_malanga_ewa=--release
@@ -407,7 +408,8 @@ SIGNOFF_OWN_CHECKS := check-final-floorplan check-pin-order test-pin-order-check
                       check-reset check-scan-shift check-banned test-antenna-check \
                       check-flags-contract test-flags-contract-check \
                       $(if $(filter malanga_ewa,$(LEVEL)),check-port-trace check-release-equivalence) \
-                      $(if $(filter malanga_ewa_r8,$(LEVEL)),prove-normalizer-flags test-normalizer-flags-proof)
+                      $(if $(filter malanga_ewa_r8,$(LEVEL)),prove-normalizer-flags test-normalizer-flags-proof \
+                        prove-flags-contract test-flags-contract-proof)
 
 .PHONY: signoff-level
 signoff:

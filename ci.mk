@@ -135,14 +135,25 @@ ci-kit: check-kit-update test-kit-check placed-netlist
 	@$(MAKE) --no-print-directory check-banned BANNED_NETLISTS="$(NETLIST) $(PLACED_NETLIST)"
 	@$(MAKE) --no-print-directory test-banned-check BANNED_TEST_NETLIST=$(PLACED_NETLIST)
 
-# The proof that the mutant at normalizer line 185 changes no output of
-# the pixel path under the sum contract, its failing case, and the
-# contract over the bench runs of both levels, with its failing case. The
-# derivative's CI runs it, since its chain of steps is the shorter; the
-# other level's bench runs in a folder of its own.
-ci-flags: prove-normalizer-flags test-normalizer-flags-proof check-flags-contract test-flags-contract-check
-	@$(MAKE) --no-print-directory check-flags-contract LEVEL=malanga_ewa BUILD_DIR=$(CI_ROOT)/flags_malanga_ewa \
-	  BENCH_DIR=$(CI_ROOT)/flags_malanga_ewa/bench
+# The two proofs that the mutant at normalizer line 185 changes no
+# output (the pixel path under the sum contract, and the contract on the
+# whole block), their failing cases, and the contract over the bench runs
+# of both levels, with its failing case. The derivative's CI runs it,
+# since its chain of steps is the shorter; the other level's bench runs in
+# a folder of its own. The two proofs on the whole block, five to ten
+# minutes each on one thread, run beside the rest.
+ci-flags:
+	@mkdir -p $(BUILD_DIR); \
+	$(MAKE) --no-print-directory prove-flags-contract > $(FORMAL_DIR)-contract.log 2>&1 & contract=$$!; \
+	$(MAKE) --no-print-directory test-flags-contract-proof > $(FORMAL_DIR)-contract-fault.log 2>&1 & fault=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory prove-normalizer-flags test-normalizer-flags-proof check-flags-contract \
+	  test-flags-contract-check || status=1; \
+	$(MAKE) --no-print-directory check-flags-contract LEVEL=malanga_ewa BUILD_DIR=$(CI_ROOT)/flags_malanga_ewa \
+	  BENCH_DIR=$(CI_ROOT)/flags_malanga_ewa/bench || status=1; \
+	wait $$contract || status=1; cat $(FORMAL_DIR)-contract.log; \
+	wait $$fault || status=1; cat $(FORMAL_DIR)-contract-fault.log; \
+	exit $$status
 
 # Shift through every scan chain of the placed netlist, then one capture
 ci-scan-shift: check-scan-shift test-scan-shift-check test-scan-capture-check

@@ -34,6 +34,18 @@ define contract_verdicts
 	done; [ $$status -eq 0 ] || { echo "check-flags-contract: the sum contract was broken or not checked"; exit 1; }
 endef
 
+# $(call flags_contract_fault_copy,FOLDER,FILES): the RTL FILES (rtl/...)
+# copied under FOLDER, with the walker giving a chroma column other flags
+# than its luma column; the proof's failing case uses the same copy
+define flags_contract_fault_copy
+	@mkdir -p $(1)/rtl
+	@cp $(2) $(1)/rtl/
+	@sed -i '/end else if (issue_kind) begin/,/issue_flags/s/issue_flags    = flags;/issue_flags    = ~flags;/' \
+	  $(1)/rtl/ewa_walker.sv
+	@[ "`diff rtl/ewa_walker.sv $(1)/rtl/ewa_walker.sv | grep -c '^>'`" = 1 ] \
+	  || { echo "flags contract test: the walker's chroma flags were not changed"; exit 1; }
+endef
+
 .PHONY: check-flags-contract test-flags-contract-check
 check-flags-contract:
 	@rm -rf $(CONTRACT_DIR)/runs
@@ -44,12 +56,7 @@ check-flags-contract:
 
 test-flags-contract-check:
 	@rm -rf $(CONTRACT_FAULT_DIR)
-	@mkdir -p $(CONTRACT_FAULT_DIR)/rtl
-	@cp $(BENCH_RTL) $(CONTRACT_FAULT_DIR)/rtl/
-	@sed -i '/end else if (issue_kind) begin/,/issue_flags/s/issue_flags    = flags;/issue_flags    = ~flags;/' \
-	  $(CONTRACT_FAULT_DIR)/rtl/ewa_walker.sv
-	@[ "`diff rtl/ewa_walker.sv $(CONTRACT_FAULT_DIR)/rtl/ewa_walker.sv | grep -c '^>'`" = 1 ] \
-	  || { echo "flags contract test: the walker's chroma flags were not changed"; exit 1; }
+	$(call flags_contract_fault_copy,$(CONTRACT_FAULT_DIR),$(BENCH_RTL))
 	$(call contract_build,$(CONTRACT_FAULT_DIR),$(addprefix $(CONTRACT_FAULT_DIR)/,$(BENCH_RTL)))
 	@$(CONTRACT_FAULT_DIR)/verilator/V$(BENCH_TOP) +test=flat +seed=2 +period_ns=12.35 > $(CONTRACT_FAULT_DIR)/flat.log 2>&1 || true
 	@line=$$(grep -E '^FLAGS CONTRACT: ' $(CONTRACT_FAULT_DIR)/flat.log | tail -1 | sed 's/[[:space:]]*$$//'); echo "fault run: $$line"; \

@@ -40,12 +40,17 @@ module ewa_flags_contract_check (
       sum_seen      <= 1'b0;
       luma_seen     <= 1'b0;
       flags_before  <= '0;
-    end else if (in_reset_seen) begin
-      if (sum_valid) begin
-        sum_seen  <= 1'b1;
-        luma_seen <= !sum_pixel_last;
+    end else begin
+      // held by an assignment of its own: the synthesis front end reads a
+      // register that only its reset branch assigns as a constant
+      in_reset_seen <= in_reset_seen;
+      if (in_reset_seen) begin
+        if (sum_valid) begin
+          sum_seen  <= 1'b1;
+          luma_seen <= !sum_pixel_last;
+        end
+        flags_before <= sum_flags;
       end
-      flags_before <= sum_flags;
     end
   end
 
