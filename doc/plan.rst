@@ -745,11 +745,11 @@ mutant check runs on the derivative's first data, before that data is
 settled, and must meet its bars with the twelve runs alone. It does not:
 at 8 rows the general draw catches 25 of 30, one short of its bar, on the
 first data and on the final data alike. The fifth survivor, the
-normalizer's pixel-flags load (line 185), changes no output of the pixel
-path under the contract that the sums follow, which a proof of the
-project's shows; the contract itself is asserted over the bench runs, not
-proved, and the command's prover leaves the mutant undecided
-(``runs/signoff.rst``).
+normalizer's pixel-flags load (line 185), changes no output of the
+block: the project proves that the pixel path gives the same outputs with
+it under the contract that the sums follow, and that the whole block
+keeps that contract, while the command's prover leaves the mutant
+undecided (``runs/signoff.rst``).
 
 Outline of the derivative
 -------------------------
