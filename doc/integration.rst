@@ -31,11 +31,14 @@ release  commit                        what it holds
 1.1.1    61b365e                       1.1's RTL, flow, layout and views, with
                                        the testbench runs extended; signed off
                                        under the release bars (run R4)
-1.2      c62c7a7 and later             ``malanga_ewa`` as in 1.1.1 (signed off
-                                       again, run S16) and the nine-bank
-                                       derivative ``malanga_ewa_r8``, whose
-                                       sign-off ends open on one mutant bar
-                                       (run S17)
+1.2      1071438                       ``malanga_ewa`` as in 1.1.1, signed off
+                                       under the release bars (run R5), and
+                                       the nine-bank derivative
+                                       ``malanga_ewa_r8``, whose sign-off on
+                                       the same commit ends open on one
+                                       mutant bar (run S18), so that it fails
+                                       at a release; the mutant that holds
+                                       the bar is proved to change no output
 =======  ============================  ========================================
 
 The views of 1.1 and 1.1.1 are the same layout. The runs that sign each
@@ -181,9 +184,13 @@ configuration of the requirements: 8 rows walked in parallel, nine banks
 and an 8-line window, which serves rotations of about 0.3 degrees at 1:1
 instead of 0.24. It is built from the same RTL as ``malanga_ewa`` and
 shares its top module, so its cell name is also ``malanga_ewa``. A chip
-carries one of the two. Its whole sign-off (run S17) passes every check
-but the general mutant draw, which catches 25 of 30 against a bar of 26,
-so it ends open, not signed off (see the README).
+carries one of the two. Its whole sign-off (run S18, commit 1071438)
+passes every check but the general mutant draw, which catches 25 of 30
+against a bar of 26, so it ends open, not signed off (see the README).
+The survivor that keeps it short, normalizer line 185, is proved by the
+project to change no output of the block, from reset, under any inputs:
+the sign-off command's prover leaves it undecided, and the row in
+``signoff/pending`` is a ``tool:`` row that names the project's proof.
 
 Views of the derivative
 -----------------------
@@ -273,5 +280,5 @@ rows selects the whole window. A chip floorplan made for ``malanga_ewa``
 does not serve the derivative, because the outline and every pin
 position change, and the chip's timing must be run with the derivative's
 own views. At the workload the derivative draws 118.60 mW at sign-off
-(run S17) against 105.98 mW for ``malanga_ewa`` (run S16), most of the
+(run S18) against 105.98 mW for ``malanga_ewa`` (run R6), most of the
 difference in the ninth bank and the three extra lanes.

@@ -61,6 +61,9 @@ N6    derivative, clock slew aimed at 210 ps                                    
 S15   derivative, first whole run, 6db396f: stopped after antenna FAIL (1 net)  sign-off       0.732   0      0.104  --        0    48,099 / 44.5  ``closure_r8.rst``
 S16   malanga_ewa at release 1.2, cbedea9: PASS, 30 passed, record 18/18        sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 S17   derivative with the antenna ECO, --record, c62c7a7: OPEN on mutants       sign-off       0.731   0      0.104  --        0    48,100 / 44.5  ``signoff.rst``
+R5    release 1.2, malanga_ewa, --release, 1071438: FAIL, rtl killed (memory)   sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+S18   release 1.2, derivative, --record, 1071438: OPEN on mutants (tool: row)   sign-off       0.731   0      0.104  --        0    48,100 / 44.5  ``signoff.rst``
+R6    release 1.2, malanga_ewa, --release, 1071438, again: PASS, 18/18          sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

@@ -47,7 +47,7 @@ released in 1.1.1, and the derivative `malanga_ewa_r8` of release 1.2.
 | 1.0 | a3c68b7 | the frozen close and the ECO of the kit update on it, two view sets | R1: `--release` on a clean checkout, `SIGNOFF PASS` for both configurations |
 | 1.1 | 15e2b1d | power recovery: SRAM port gates, register gating, a new layout native on the updated kit | R2: `--release`, `SIGNOFF FAIL` on the general mutant draw alone (25 of 30, bar 26); signed off outside a release with three extra runs (S13, ced7cb6, `SIGNOFF PASS`) |
 | 1.1.1 | 61b365e | the RTL, flow and layout of 1.1, with the twelve testbench runs extended | R4: `--release` on a clean checkout, `SIGNOFF PASS` (30 passed; general mutants 26 of 30, control 18 of 20; record 18 of 18) |
-| 1.2 (open) | cbedea9 (S16) and c62c7a7 (S17); head of `main` | `malanga_ewa` as in 1.1.1, and the nine-bank derivative `malanga_ewa_r8` | S16: `malanga_ewa`, `SIGNOFF PASS` (30 passed, record 18 of 18, figures equal to R4's); S17: `malanga_ewa_r8`, `SIGNOFF OPEN` (28 passed, open: the general mutant draw, 25 of 30 against 26) |
+| 1.2 | 1071438 | `malanga_ewa` as in 1.1.1, and the nine-bank derivative `malanga_ewa_r8` | on one clean checkout: R6, `malanga_ewa` under `--release`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 26 of 30 and control 18 of 20, every figure equal to R4's); S18, `malanga_ewa_r8` with `--record`, `SIGNOFF OPEN` with only the general mutant draw open (28 passed, die goal met). R5, the first `malanga_ewa` run of the same `make signoff`, failed only because its RTL check's Yosys was killed for want of memory, and R6 ran it again. The open row is a `tool:` row: the project's proof shows that the mutant which holds the draw at 25 of 30 changes no output, and stands in for the command's prover. While that row stands, the derivative fails under `--release`, which admits no open row |
 
 Release 1.1 recovers power with the interface of release 1.0. Each SRAM
 port is clocked only in the cycles in which it is selected, twelve clock
@@ -81,17 +81,20 @@ on all twelve runs.
 
 Release 1.2 adds the nine-bank derivative `malanga_ewa_r8` beside
 `malanga_ewa`, which stays as released in 1.1.1: its synthesized netlist
-and its placed layout are byte-identical to 1.1.1's, and the project's
+and its placed layout were byte-identical to 1.1.1's in S16, and the project's
 equivalence check proves the netlist equal to 1.1.1's RTL. The derivative
 is built from the same RTL with `EWA_ROWS=8`, on its own outline (frozen
 at commit 952854b, with the RTL freeze: the define is the derivative's
 only RTL change) and with a designed pin order
 ([doc/malanga_ewa_r8.pins](doc/malanga_ewa_r8.pins)). Its testbench data
 is written at 8 rows by the model, with every window-dependent scenario
-derived again and checked for its premise. It is not signed off: its whole
-sign-off on a clean checkout of c62c7a7 (run S17, `--record`) ended in
-`SIGNOFF OPEN`, with 28 checks passed and the general mutant draw at 25
-of 30, one short of its bar, in `signoff/pending` (see the status).
+derived again and checked for its premise. Its whole sign-off on a clean
+checkout of the release commit 1071438 (run S18, `--record`) ended in
+`SIGNOFF OPEN`, 28 checks passed, its die within its goal, and the general
+mutant draw at 25 of 30, one short of its bar, in `signoff/pending` as a
+`tool:` row: the mutant that the command's prover leaves undecided is
+proved by the project to change no output (see the status). On the same
+checkout, `malanga_ewa` passed under the release bars (run R6).
 
 Power and IR drop count each SRAM at what its typical Liberty gives at the
 workload's activity plus the specification's 5 mW, which the sign-off
@@ -106,82 +109,104 @@ so SRAM paths and power are estimates. Both columns are timed with the
 updated Liberty and the raised extraction rules. Each figure names its
 run; the runs are in [runs/](runs/README.rst).
 
-| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 and 1.1.1, one layout (S12, commit 4c3feb0) | derivative `malanga_ewa_r8` (S17, commit c62c7a7) |
+| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 and 1.1.1, one layout (S12, commit 4c3feb0) | derivative `malanga_ewa_r8` (S18, commit 1071438) |
 |---|---|---|---|---|
-| power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) | 118.60 mW, 61.1 of it in the SRAMs; the derivative has no power target (S17) |
-| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) | setup slack +0.731 ns (S17) |
-| setup margin kept for later ECOs | at least 0.37 ns at ss (release 1.1) | -- | +0.730 ns (S12) | +0.731 ns (S17) |
-| hold | at ff as well, 50 ps uncertainty | hold slack +0.099 ns (S11) | hold slack +0.094 ns (S12) | hold slack +0.104 ns (S17) |
-| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S11) | the same (S12) | both modes met at every corner, 45 of 45 items (S17) |
-| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S11) | met (S12) | met (S17) |
-| clock-pin slew | at most 150 ps at tt | 100 ps (S11) | 138 ps (S12) | 125 ps (S17) |
-| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S11, bench `workload`) | 6.000 (S12) | 6.000 (S17) |
-| latency | at most 24 cycles | 23 cycles (S11) | 23 cycles (S12) | 23 cycles (S17) |
-| bypass latency | exactly 2 cycles | 2 cycles (S11) | 2 cycles (S12) | 2 cycles (S17) |
+| power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) | 118.60 mW, 61.1 of it in the SRAMs; the derivative has no power target (S18) |
+| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) | setup slack +0.731 ns (S18) |
+| setup margin kept for later ECOs | at least 0.37 ns at ss (release 1.1) | -- | +0.730 ns (S12) | +0.731 ns (S18) |
+| hold | at ff as well, 50 ps uncertainty | hold slack +0.099 ns (S11) | hold slack +0.094 ns (S12) | hold slack +0.104 ns (S18) |
+| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S11) | the same (S12) | both modes met at every corner, 45 of 45 items (S18) |
+| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S11) | met (S12) | met (S18) |
+| clock-pin slew | at most 150 ps at tt | 100 ps (S11) | 138 ps (S12) | 125 ps (S18) |
+| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S11, bench `workload`) | 6.000 (S12) | 6.000 (S18) |
+| latency | at most 24 cycles | 23 cycles (S11) | 23 cycles (S12) | 23 cycles (S18) |
+| bypass latency | exactly 2 cycles | 2 cycles (S11) | 2 cycles (S12) | 2 cycles (S18) |
 | ports | as release 1.0, cycle for cycle on the twelve runs | -- | equal on all twelve runs (port-trace check, S12) | -- (no earlier release of this level) |
-| utilization | about 44% | 44.4% (S11) | 44.7% (S12) | 44.5% (S17) |
-| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 | die 3184.6 x 2102.6 um, 6.696 mm2 (S11) | the same die and core (S12) | die 3368.58 x 2216.80 um, 7.467 mm2, core 1.60:1, frozen at 952854b; the limits hold no die goal for it yet (S17) |
-| pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) | equal to the designed `doc/malanga_ewa_r8.pins` (pin-order check, S17) |
-| layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) | as specified (S17) |
-| static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) | 0.068% worst (1.22 mV, S17) |
-| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration (S17) |
-| kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) | 0 banned in the synthesized and final netlists; native (S17) |
-| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) | clean (S17) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`) | 12 runs at 8 rows pass; 100% of lines, 95.8% of branches; 25 of 30 (bar 26, open) and 18 of 20 mutants (S17) |
+| utilization | about 44% | 44.4% (S11) | 44.7% (S12) | 44.5% (S18) |
+| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 (`malanga_ewa`), 7,460,000 to 7,470,000 um2 (the derivative, release 1.2) | die 3184.6 x 2102.6 um, 6.696 mm2 (S11) | the same die and core (S12) | die 3368.58 x 2216.80 um, 7,467,468 um2, within its goal; core 1.60:1, frozen at 952854b (S18) |
+| pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) | equal to the designed `doc/malanga_ewa_r8.pins` (pin-order check, S18) |
+| layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) | as specified (S18) |
+| static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) | 0.068% worst (1.22 mV, S18) |
+| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration (S18) |
+| kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) | 0 banned in the synthesized and final netlists; native (S18) |
+| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) | clean (S18) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`) | 12 runs at 8 rows pass; 100% of lines, 95.8% of branches; 25 of 30 (bar 26, open) and 18 of 20 mutants (S18) |
 
 ## Status
 
-Figures of `malanga_ewa` come from runs S12 and R4 (1.1, 1.1.1) and S16
-(commit cbedea9, release 1.2), those of the derivative from run S17
-(commit c62c7a7).
+Release 1.2 is commit 1071438. Its figures come from one clean checkout
+of it: `make signoff THREADS=8` ran `malanga_ewa` under `--release` (run
+R5) and the derivative with `--record` (run S18), and `make signoff-level
+LEVEL=malanga_ewa SIGNOFF_FLAGS=--release` then ran `malanga_ewa` again
+(run R6), because R5's RTL check stopped when the machine ran out of
+memory (its Yosys killed, with CI and the proofs' log run beside it). R6
+reused R5's layout by its content keys. Figures of releases 1.0 to 1.1.1
+name their own runs.
 
 Closed for `malanga_ewa`: everything that its targets and the release
-bars require. `make signoff-level LEVEL=malanga_ewa` on a clean checkout
-of cbedea9 (run S16) ended in `SIGNOFF PASS`, 30 checks passed, every
-figure equal to R4's and within its record (18 of 18), and the project's
-own checks passed after it, the port traces against 1.0 and the
-synthesized netlist's proof against 1.1.1's RTL among them. Its
-synthesized netlist (sha256 3d6c899c1ead6b81...) and its placed layout are
-byte-identical to 1.1.1's.
+bars require. R6 ended in `SIGNOFF PASS`, 30 checks passed, every figure
+equal to R4's and within its record (18 of 18), general mutants 26 of 30
+and control 18 of 20. The project's own checks passed after it, among
+them the port traces against 1.0 (12 of 12 runs equal), the synthesized
+netlist's proof against 1.1.1's RTL, the antenna check's failing case and
+the sum contract over its twelve runs. Its synthesized netlist has 1.1.1's sha256
+(3d6c899c1ead6b81...); the open antenna check, which now reads its routed
+DEF as a report, finds no violation there (R5's flow log). This run's
+DEFs were not compared with 1.1.1's, as no earlier build is on this
+machine (S16 found them byte-identical on cbedea9); their sha256 are in
+[runs/signoff.rst](runs/signoff.rst) for later comparisons.
 
 Closed for the derivative `malanga_ewa_r8`: the level plumbing (D2, D3),
 the data at 8 rows with its premise checks (D1), the trial synthesis
 (42,017 cells, D5), the outline and RTL freeze (commit 952854b: die
-3368.58 x 2216.80 um, 7,467,468 um2), the floorplan with the ninth bank,
-the designed pin order, the layout's closure classes
+3368.58 x 2216.80 um, 7,467,468 um2, within the die goal of 7,460,000 to
+7,470,000 um2 that the limits now hold), the floorplan with the ninth
+bank, the designed pin order, the layout's closure classes
 ([runs/closure_r8.rst](runs/closure_r8.rst)), the hand-off views with
 `r8` in their names, power by unit and kind, CI for both levels side by
-side (D4) and `make signoff` for both. Its whole sign-off on a clean
-checkout of c62c7a7 (run S17, `--record`) passed every check but the
-general mutant draw: timing in both modes at every corner (setup +0.731
-ns at ss, hold +0.104 ns at ff), clocks, port budgets, electrical limits,
-antennas, the static drop, DRC and LVS, with 28 checks passed. The
-project's own checks that ran after it passed. The banned-cell count could
-not read the final netlist there, and stopped the list before the antenna
-check's failing case, because `kit/kit.mk` still named it by the
-cell and not by the level; with that name mended (commit 9956219)
-the count on S17's build read 0 banned instances in 42,017 synthesized and
-48,109 final cells, and the antenna check's failing case ran as it must.
-Its record rows are in `runs/signoff.csv`.
+side (D4) and `make signoff` for both. S18 passed 28 checks, every one
+but the general mutant draw, among them DRC, LVS, timing at every corner
+(setup +0.731 ns, hold +0.104 ns), power 118.60 mW and the goals, with
+the die at 7,467,468 um2 within its goal; every figure equals S17's, and
+`--record` left `runs/signoff.csv` unchanged. The control draw caught 18
+of 20. The project's own checks passed after it (the floorplan at 44.5%,
+pin order, supplies, equivalence, reset, scan shift, banned cells, the
+antenna check's failing case, the sum contract over the twelve runs, and
+both proofs of the mutant at normalizer line 185 with their failing
+cases, the contract's proved in 52 s and its failing case asserted in
+frame 79).
 
-The two levels were signed off on two commits, S16 on cbedea9 and S17 on
-c62c7a7, one after the other. The commits between them add only the
-derivative's antenna stages, their failing case and documents, and
-`malanga_ewa`'s stage keys are equal at both, so its build is the same;
-no run of `make signoff` for both levels on one commit was made in this
-release.
+Open: the derivative's general mutant draw, 25 of 30 against a bar of
+26, stands in `signoff/pending` as a `tool:` row, so the derivative's
+whole sign-off ends in `SIGNOFF OPEN`, not `SIGNOFF PASS`, and under
+`--release` it fails on that row. Its new survivor is normalizer line
+185, the load condition of `pixel_flags` inverted, which the command's
+prover leaves undecided and counts as a survivor. The project proves that
+it changes no output of the block at 8 rows, from reset, under any
+inputs, with the SRAMs' read data free, in two parts that compose (Yosys
+and ABC's property directed reachability):
 
-Open: the derivative's general mutant draw. At 8 rows it catches 25 of 30,
-one short of its bar of 26, on the first data and on the final data alike,
-so the derivative's whole sign-off ends in `SIGNOFF OPEN` with that row in
-`signoff/pending`, not in `SIGNOFF PASS`. The new survivor, the
-normalizer's pixel-flags load (line 185, its condition inverted), is
-equivalent at the ports: the luma and chroma sums of a footprint carry the
-same flags, and `model/tests/test_normalizer_flags.py` enumerates 294,912
-patterns of sums, stale states and core resets without a difference at
-the ports. The proof does not decide it within its time, so the check
-counts it as a survivor. No test can catch it, and the design and the
-draw stay as they are. The other four survivors are 1.0's, below.
+- `make prove-normalizer-flags`: the pixel path (normalizer and pixel
+  FIFO) with the mutant gives every output that it gives without it, for
+  any inputs that keep the contract that the sums follow: a chroma sum is
+  the next sum after its footprint's luma sum and carries the same flags,
+  and the flags change only with a sum (81 s of property directed
+  reachability);
+- `make prove-flags-contract`: the whole block keeps that contract, with
+  every input, the SRAMs' read data and the power-up state free (64 s of
+  property directed reachability, after about five minutes of model
+  building).
+
+Each part fails on a variant that is not equivalent (`make
+test-normalizer-flags-proof`, `make test-flags-contract-proof`), and the
+contract is also asserted over the twelve bench runs at both levels
+(`make check-flags-contract`). These proofs stand in for the command's
+prover on this mutant; the equivalence tool ended without an answer on
+the whole derivative (2,469 s and 2,346 s of search) and on the pixel path
+(378 s). The design and the draw stay as they are. The other four
+survivors are 1.0's, below. The record of the proof is in
+[runs/signoff.rst](runs/signoff.rst), and the log of all four runs,
+from which the times above come, in [runs/formal_r8.log](runs/formal_r8.log).
 
 Findings on release 1.0, worked through on its own RTL and netlists
 ([runs/signoff.rst](runs/signoff.rst)):
@@ -234,17 +259,43 @@ Known weaknesses:
   sides of gated registers, the then-arm of the `BOX.ROWS` clamp cannot
   be reached at 8 rows, since no 3-bit value exceeds `ROWS`.
 - The layout tool's own antenna check passed a net that the sign-off
-  failed (a met4 jog between met3 tracks, run S15). The derivative's flow
-  checks its routed DEF in OpenROAD and adds diodes by ECO; `malanga_ewa`'s
-  flow keeps 1.1.1's stages and relies on the sign-off's check, which its
-  layout passes.
+  failed (a met4 jog between met3 tracks, run S15). Both levels' flows now
+  check the routed DEF in OpenROAD. The derivative's adds diodes by ECO;
+  `malanga_ewa`'s keeps it as a report with no repair, so that its layout
+  stays 1.1.1's (0 violations in R5's flow, which R6 reused).
 - The placer puts both bypass stages near the middle of the band, in both
-  levels, rather than one at each edge as first planned; the bypass
-  budgets are met.
-- The antenna ECO places its diode at the row point nearest the listed
-  pin, which for a bank's write input in the write channel is a row of the
-  channel between two banks (215.6 um from the pin on the derivative's
-  layout); the open check after it is what proves the cure.
+  levels, rather than one at each edge as first planned. The legs still
+  keep at ss, at their worst bits: `malanga_ewa` +2.729 ns into the first
+  stage and +2.639 ns out of the second (R6), the derivative +2.494 ns in and
+  +3.090 ns out (S18), with 1.2 to 1.9 mm from pin to register
+  ([runs/signoff.rst](runs/signoff.rst)).
+- The antenna ECO's diode stands 223.7 um from bank 4's `din0[16]` on the
+  derivative's layout. That is the nearest legal site: the pin lies on the
+  bank's north edge, flush with the core's, with no row above it and 416.5
+  um of SRAM below it, and the nearest rows are in the channel at the
+  bank's west edge. The rerouted net joins the diode to the pin on met1
+  and met2 before the gate joins the net at met4
+  ([runs/closure_r8.rst](runs/closure_r8.rst)); the open check after the
+  ECO is what proves the cure.
+- A whole sign-off takes up to about 30 GB of memory at its peak (two
+  front ends of 10 to 12 GB each beside the layout checks). R5 failed
+  when CI and the proofs ran beside it on this 47 GB machine; nothing else
+  of size should run beside a sign-off.
+- The clock gates' replacement by enables in the contract proof's model
+  is the project's own script (`formal/ungate_clocks.py`). The proof's
+  failing case shows that flags still travel through the gated registers
+  in that model, but the script has no check of its own that compares
+  the model with the RTL.
+- The proof of the mutant at normalizer line 185 holds in a cycle model:
+  registers that take their inputs at clock edges, every signal settled
+  between them, the clock gates as the enables they stand for, and the
+  two clocks free against each other. It says nothing of glitches or of
+  the timing inside a cycle, which the sign-off's timing checks cover.
+- The synthesis front end that builds the proofs' models read a register
+  that only its reset branch assigns as a constant; the contract checker
+  was written so that it has none. A design register of that form would
+  be read the same way by the proofs; none was looked for by a check of
+  its own.
 
 ## Building and testing
 
@@ -263,12 +314,19 @@ the RTL, the kit update with its check and the banned-cell count, the
 sign-off command's early check on the placed design, and the project's
 four-state reset and scan shift simulations. `malanga_ewa` adds the
 port-trace comparison with release 1.0 and the proof of its synthesized
-netlist against release 1.1.1's RTL. Each of the project's own checks is
-also run on a bad input and must fail there. On a fresh clone of 37e9604
-with an empty HOME it passed its 23 steps (12 for `malanga_ewa`, 11 for
-the derivative) in 18 minutes 19 seconds, the two levels side by side in
-1,080 s. An earlier run on f93bd9e, beside a whole sign-off on 8 threads,
-took 18 minutes 46 seconds.
+netlist against release 1.1.1's RTL. The derivative adds the proof of the
+mutant at normalizer line 185 (the pixel path under the sum contract, and
+the contract on the whole block) with their failing cases, and the sum
+contract over the bench runs of both levels with its failing case.
+Each of the project's own checks is also run on a bad input and must fail
+there. On a fresh clone of 1071438 with an empty HOME it passed its 24
+steps (12 for each level) in 27 minutes 53 seconds, the two levels side
+by side in 1,658 s, while a whole sign-off on 8 threads and `make
+formal-log` ran beside it; the derivative's function checks (1,656 s) and
+its chain of steps, which now ends with the two proofs on the whole block
+(the flags step, 732 s), took about as long as each other. The last run
+alone, on 37e9604 before the contract's proof, took 18 minutes 19
+seconds.
 
 | target | result |
 |---|---|
@@ -279,6 +337,10 @@ took 18 minutes 46 seconds.
 | `make check-cases`, `make test-level-check` | the level's data regenerated against the committed data, and the testbench refusing another level's data |
 | `make check-port-trace` | the ports of `malanga_ewa`'s twelve runs against release 1.0's, cycle for cycle |
 | `make check-release-equivalence` | `malanga_ewa`'s synthesized netlist proved equal to release 1.1.1's RTL |
+| `make prove-normalizer-flags`, `make test-normalizer-flags-proof` | the proof that the mutant at normalizer line 185 changes no output of the pixel path under the sum contract, and its failing case |
+| `make prove-flags-contract`, `make test-flags-contract-proof` | the proof that the whole block keeps the sum contract, and its failing case; `make formal-log` runs the four and writes their log |
+| `make check-flags-contract`, `make test-flags-contract-check` | the sum contract checked in every cycle of the level's twelve bench runs, and its failing case |
+| `make report-bypass-legs` | ss setup slack and length of the bypass's two legs, from the final layout and the sign-off's timing |
 | `make check-scenario-faults` | each scenario written for a fault fails on an RTL copy with that fault, in Verilator and in the simulator, and the other runs pass |
 | `make power-report POWER_STAGE=final` | power of a saved stage at the workload, by unit and kind |
 | `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
@@ -290,7 +352,8 @@ a link to a scratch disk.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off and judges every check named above, OpenROAD, Verilator, KLayout,
-Magic and Netgen, the sky130A PDK under `$PDK_ROOT`, OpenROAD-flow-scripts'
+Magic and Netgen, Yosys with `read_slang` and ABC (`yosys-abc`) for the
+proof, the sky130A PDK under `$PDK_ROOT`, OpenROAD-flow-scripts'
 sky130hd platform under `$FLOW_HOME`, and the synthesis, layout, simulation
 and equivalence tools named in [tools/README.rst](tools/README.rst).
 
