@@ -319,14 +319,14 @@ mutant at normalizer line 185 (the pixel path under the sum contract, and
 the contract on the whole block) with their failing cases, and the sum
 contract over the bench runs of both levels with its failing case.
 Each of the project's own checks is also run on a bad input and must fail
-there. On a fresh clone of 1071438 with an empty HOME it passed its 24
-steps (12 for each level) in 27 minutes 53 seconds, the two levels side
-by side in 1,658 s, while a whole sign-off on 8 threads and `make
-formal-log` ran beside it; the derivative's function checks (1,656 s) and
-its chain of steps, which now ends with the two proofs on the whole block
-(the flags step, 732 s), took about as long as each other. The last run
-alone, on 37e9604 before the contract's proof, took 18 minutes 19
-seconds.
+there. On a fresh clone of d563c89 with an empty HOME, alone on the
+machine, it passed its 24 steps (12 for each level) in 20 minutes 53
+seconds, the two levels side by side in 1,241 s. The derivative's
+function checks (1,240 s) and its chain of steps, which now ends with the
+two proofs on the whole block (the flags step, 583 s), take equally long:
+1,240 s each. An earlier run on 1071438, beside a whole
+sign-off on 8 threads and `make formal-log`, passed the same 24 steps in
+27 minutes 53 seconds.
 
 | target | result |
 |---|---|
