@@ -70,6 +70,7 @@ include tests/bench.mk
 include tests/port_trace.mk
 include tests/scenario_faults.mk
 include tests/flags_contract.mk
+include tests/read_check.mk
 include ci.mk
 include formal/formal.mk
 
@@ -394,7 +395,9 @@ test-floorplan-check: place
 # own checks of what the command does not measure: floorplan and
 # utilization of the final layout, pin order, supplies, equivalence,
 # four-state reset and scan shift simulations, banned cells, the open
-# antenna check's failing case and the sum contract over the bench runs;
+# antenna check's failing case, the sum contract over the bench runs and
+# the read check's failing cases (the drawn mutant from this sign-off's
+# repeat command, and the copy that reads the write bank);
 # for malanga_ewa its ports against release 1.0 and its netlist against
 # release 1.1.1, and for the derivative the two proofs of the mutant at
 # normalizer line 185 (the pixel path under the sum contract, and the
@@ -406,7 +409,7 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-final-floorplan check-pin-order test-pin-order-check check-supply check-equivalence \
                       check-reset check-scan-shift check-banned test-antenna-check \
-                      check-flags-contract test-flags-contract-check \
+                      check-flags-contract test-flags-contract-check test-read-check \
                       $(if $(filter malanga_ewa,$(LEVEL)),check-port-trace check-release-equivalence) \
                       $(if $(filter malanga_ewa_r8,$(LEVEL)),prove-normalizer-flags test-normalizer-flags-proof \
                         prove-flags-contract test-flags-contract-proof)

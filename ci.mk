@@ -77,7 +77,7 @@ ci-level:
 	  fi; \
 	done; \
 	if [ -n "$$left" ] && [ $$failed -gt 0 ]; then echo "ci $(LEVEL): not run: $$left"; fi; \
-	echo "ci $(LEVEL): function (lock, design, bench, coverage, mutants), beside the steps above"; \
+	echo "ci $(LEVEL): function (lock, design, bench, coverage, mutants, read check cases), beside the steps above"; \
 	if wait $$function_pid; then \
 	  passed=$$((passed + 1)); \
 	  cat $(CI_DIR)/function.log; \
@@ -106,10 +106,13 @@ ci-scenario-faults: check-scenario-faults test-scenario-faults-check
 ci-model:
 	EWA_ROWS=$(LEVEL_ROWS) python3 model/tests/run_all.py
 
-# Design description, testbench, coverage and mutants on the RTL
-# The sign-off configuration's corners read the updated kit
+# Design description, testbench, coverage and mutants on the RTL, then
+# the read check's failing cases, whose mutant runs from this run's
+# repeat command. The sign-off configuration's corners read the updated kit
 ci-function: kit-update
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-function
+	$(MAKE) --no-print-directory test-read-check READ_CHECK_MUTANTS=$(BUILD_DIR)/signoff-function/mutants \
+	  READ_CHECK_DIR=$(BUILD_DIR)/read_check BENCH_DIR=$(BUILD_DIR)/read_check/bench BENCH_JOBS=$(THREADS)
 
 # Layout through detailed placement, with its supplies
 ci-place: place check-supply test-supply-check

@@ -60,18 +60,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=flat +seed=2",
-      "+test=scan +seed=3",
-      "+test=late_lines +seed=4",
-      "+test=rotation +seed=5",
-      "+test=fields +seed=6",
-      "+test=chroma +seed=7",
-      "+test=settings +seed=8",
-      "+test=status +seed=9",
-      "+test=core_reset +seed=10",
-      "+test=apb_reset +seed=11",
-      "+test=sd_rotation +seed=12"
+      "+test=workload +seed=1 +read_check",
+      "+test=flat +seed=2 +read_check",
+      "+test=scan +seed=3 +read_check",
+      "+test=late_lines +seed=4 +read_check",
+      "+test=rotation +seed=5 +read_check",
+      "+test=fields +seed=6 +read_check",
+      "+test=chroma +seed=7 +read_check",
+      "+test=settings +seed=8 +read_check",
+      "+test=status +seed=9 +read_check",
+      "+test=core_reset +seed=10 +read_check",
+      "+test=apb_reset +seed=11 +read_check",
+      "+test=sd_rotation +seed=12 +read_check"
     ],
     "defines": [
       "EWA_ROWS=8"

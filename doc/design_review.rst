@@ -386,3 +386,100 @@ held at 8 rows.
        cell count is reported against 38,000 and the trial synthesis.
      - the derivative's size check (planned 76,000, bar 114,000) and
        ``runs/trial_synthesis.rst``
+
+
+Release 1.2.1: the read rule under test
+=======================================
+
+Findings on the release 1.2.1 section of the plan, read against the
+requirements, the walker, line bank, testbench and SRAM model, the model's
+window, the test generator, the make rules and the sign-off command's help.
+Only the stuck-at-1 forms of walker line 193 survive in the 1.2 draws:
+its stuck-at-0 and inverted forms leave a needed bank unread, and the
+pixels catch them. The reading found no double read of a column, no read by
+the pre-check and no read for an empty box or a late row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The SRAMs sit inside the design, and the mutant check simulates a
+       flattened netlist in which their instance names are escaped, so a
+       hierarchical reference from the bench fails the design check and
+       elaborates on no netlist. The scan-shift, reset and power
+       simulations share the SRAM model, and in shift every port gate is
+       open.
+     - high
+     - The count lives in the bench's model of the kit's SRAM macro
+       (package ``sram_read_check`` in
+       ``tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv``), switched on by the
+       plusarg ``+read_check`` of the twelve runs, counting from the
+       release of ``rst_n``, and it knows each macro by its own instance
+       path, from the writes that it sees.
+     - the read check in all twelve runs at both levels, in Verilator, the
+       simulator, the sign-off's gate-level and mutant runs; the scan
+       shift, reset and workload simulations unchanged (the workload VCD
+       byte-identical to 1.2's)
+   * - E2
+     - In ``core_reset`` up to four footprints are lost to a reset whose
+       arrival against their walk is free; in ``settings`` and
+       ``apb_reset`` eight footprints may take any of up to three setting
+       sets with other boxes. Chroma rows differ from luma rows, so a
+       count on the union of both kinds over-counts.
+     - high
+     - Reads are counted per line and kind. Runs with no reset in traffic
+       and no live change are held to equality; ``core_reset``,
+       ``settings`` and ``apb_reset`` between bounds: at most the reads of
+       every accepted footprint in its largest set, at least those of
+       every footprint whose pixel was checked in its smallest.
+     - the twelve runs passing with the check on at both levels, each
+       printing its reads per kind
+   * - E3
+     - ``banks_of`` is inlined for ``read_enable`` and again for
+       ``walking_banks``, which only gates rotation. A stuck-at-1 in the
+       second copy changes no read, and the check cannot catch it. A text
+       edit of line 193 changes both copies and every index, so as a
+       failing case it proves nothing about the draw.
+     - high
+     - Each level's entry was read from ``mutants/mutants.csv`` first:
+       mutant 1 at both levels, in the ``read_enable`` copy, stuck at 1
+       (``read_enable`` bit 1 at 7 rows and bit 2 at 8, each where the
+       write bank stands at or below it). The failing case is that
+       single-bit mutant, run from the sign-off's repeat command.
+     - ``make test-read-check`` at both levels, in CI and in the sign-off's
+       own checks; the mutant check at both levels
+   * - E4
+     - The model numbers lines, not banks, so a per-bank expectation would
+       copy the RTL's ring rule into the generator. A line that has just
+       joined the window stays in the bank last written, and a footprint
+       reads it about seven cycles later, often before the next line's
+       first word, so "the bank last written" is read legally.
+     - medium
+     - The bench maps lines to banks from the port-0 writes at address 0
+       and its own count of line starts on the link; the model gives each
+       pixel the lines that it reads in each kind and its box words. The
+       write-bank rule fails a read of a bank whose latest line no
+       accepted footprint needs.
+     - the write-bank failing case of ``make test-read-check`` and the
+       twelve runs passing
+   * - E5
+     - The workload VCD's key hashes the bench and the SRAM model, and that
+       VCD drives power-driven placement, so a bench change that moves a
+       port edge or lengthens the run changes both layouts and the power
+       figure. The scenario-fault judge wants exactly one run to fail,
+       while this fault fails most runs.
+     - medium
+     - Each level's workload VCD stays byte-identical to 1.2's, and the
+       synthesized netlists and final DEFs keep 1.2's hashes. The failing
+       cases have a target of their own (``make test-read-check``) that
+       expects ``BENCH FAIL`` with the read check's message in named
+       runs; the scenario-fault check runs its benches with the read
+       check off.
+     - the hash comparison in ``runs/signoff.rst`` and the failing-case
+       target in CI

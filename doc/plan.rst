@@ -888,3 +888,87 @@ chip carries one of the two (see the integration notes). CI builds both
 levels through placement with the sign-off command's early check, side by
 side, each in its own build folder (``build/ci/LEVEL``). ``make signoff``
 builds and signs off both.
+
+
+Release 1.2.1: the read rule under test
+=======================================
+
+The table "Where requests meet" in the interface notes states two rules of
+the read ports: the write bank is never read, and a window bank that a
+footprint does not need is not read for it. Since release 1.1 each read
+port is clocked only when selected, so a read that breaks either rule
+costs power and changes no pixel, because those lanes carry zero weight.
+Release 1.2 had no test of either rule, and the general mutant at walker
+line 193 (in ``banks_of``, on the arm for the banks above the write bank,
+stuck at 1 in the ``read_enable`` copy) survived at both levels for that
+reason. Release 1.2.1 adds the test and changes nothing else: the RTL, the
+flow and both layouts are release 1.2's.
+
+The read check
+--------------
+
+* It lives in the bench's model of the kit's SRAM macro, so that the RTL,
+  mutant and netlist simulations all have it: a package,
+  ``sram_read_check``, in ``tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv``. Each
+  macro reports its port-0 writes at address 0, where every line starts,
+  and its port-1 reads, with address bit 8 as the kind. A macro is known
+  by its own instance path; the bench names no instance inside the design.
+* The bench switches it on by the plusarg ``+read_check``, which every one
+  of the twelve runs carries in both design descriptions. The scan-shift,
+  reset and power simulations do not pass it, and the check then only
+  returns. Writes and reads count from the release of ``rst_n``.
+* The bench numbers lines by its own count of line starts on the link (a
+  word starts a line when it is the first, carries ``ln_sof`` or follows a
+  word with ``ln_eol``). A write at address 0 belongs to the last line
+  whose first word was transferred half a clock or more before it, since
+  the bank takes it one clock after the transfer.
+* The expected reads come from the model, not from a copy of
+  ``banks_of``: for each accepted footprint and each kind, each box word
+  reads each box row that its window holds once, and an empty box or a
+  late row reads nothing. ``tests/gen_cases.py`` writes them per
+  footprint as ``reads.hex`` (``reads_reset.hex`` for the table after a
+  core reset in traffic): for each kind the union and the intersection of
+  the lines read over the sets that the footprint can take, and the
+  fewest and most box words and reads.
+* Reads are counted per line and kind. ``core_reset``, ``settings`` and
+  ``apb_reset``, whose footprints can be lost to a reset or take one of
+  several setting sets, are held between bounds: at most the reads of
+  every accepted footprint in its largest set, at least those of every
+  footprint whose pixel was checked in its smallest. The other nine runs
+  are held to equality, which the generator also asserts of their data.
+* A read of a bank whose latest line no accepted footprint needs fails at
+  once: that is the bank receiving a line beyond the window. A line that
+  has just joined the window may be read before the next line's first
+  word, since it is the bank's latest line and an accepted footprint
+  needs it.
+* Each run prints its reads per kind with the bounds (``reads:``).
+
+Failing cases
+-------------
+
+``make test-read-check`` runs both, at the level given, and expects
+``BENCH FAIL`` with the read check's own message in the runs that it
+names, and ``BENCH PASS`` in the others:
+
+* the single-bit mutant that the level's draw names at walker line 193
+  (mutant 1 at both levels), run from the sign-off's repeat command
+  ``mutants/runs/1.log.cmd`` with each run's plusargs;
+* an RTL copy whose ``banks_of`` also enables the write bank, which must
+  fail the write-bank rule in every run.
+
+CI runs it at both levels after its function step, from that step's mutant
+folder, and the sign-off's own checks run it from the sign-off's. The
+scenario-fault check, which wants exactly one run to fail for each fault,
+runs its benches with the read check off.
+
+What must not move
+------------------
+
+The check only observes. Each level's workload VCD, which prices power in
+placement, must stay byte-identical to 1.2's, and both synthesized
+netlists and both final DEFs must keep 1.2's hashes. With mutant 1 caught,
+the general draw is expected at 27 of 30 for ``malanga_ewa`` and 26 of 30
+for the derivative, whose row in ``signoff/pending`` then covers nothing
+and is removed. The proof of the mutant at normalizer line 185 stays as a
+record. The design, the draw, its seed and ``[[mutants.keep]]`` do not
+change.

@@ -136,6 +136,9 @@ class Pixel:
     flags: int
     status: int = 0
     undefined: bool = False
+    # bank reads that the footprint makes, for each kind (luma, chroma): the
+    # lines read, each once for each box word, and the box words
+    reads: tuple = ((), 0, (), 0)
 
     @property
     def luma(self):
@@ -292,6 +295,8 @@ def normalize(p_sum, w_sum, kind):
 class _Field:
     def __init__(self):
         self.lines = []
+        # the caller's tag of each stored line, None where it gave none
+        self.tags = []
 
     def __repr__(self):
         return f"_Field({len(self.lines)} lines)"
@@ -368,6 +373,7 @@ class Model:
         self._newest = -1
         self._partial = None
         self._partial_line_words = 0
+        self._partial_tag = None
         self._dropping = True
         self._awaiting_start = True
         self._expected_cr = 0
@@ -375,11 +381,13 @@ class Model:
 
     # Line link
 
-    def send_line(self, words, sof, line_words, eol=True):
+    def send_line(self, words, sof, line_words, eol=True, tag=None):
         """Take a line as sent on the link and return the status bits raised.
 
         ``sof`` marks the first word of ``words``. With ``eol`` False the line
-        stays open, so a following call with ``sof`` can cut it.
+        stays open, so a following call with ``sof`` can cut it. ``tag`` names
+        the line in the reads of the pixels that use it; a line that is
+        continued takes the tag of its first part.
         """
         if line_words == 0:
             line_words = 256
@@ -402,6 +410,7 @@ class Model:
         if self._partial is None:
             self._partial = []
             self._partial_line_words = line_words
+            self._partial_tag = tag
         self._partial.extend(words)
         if not eol:
             return status
@@ -412,6 +421,7 @@ class Model:
         if len(line) != 2 * line_words:
             status |= STATUS_LINE_LENGTH
         self._fields[-1].lines.append(_store_line(line, line_words))
+        self._fields[-1].tags.append(self._partial_tag)
         return status
 
     # Window
@@ -498,6 +508,16 @@ class Model:
                 status |= STATUS_LATE_ROW
             if not box.empty and sums.weight == 0:
                 status |= STATUS_ZERO_WEIGHT
+        # Each box word reads every box row that the window holds, and an
+        # empty box reads nothing.
+        reads = []
+        for box in (luma, chroma):
+            if box.empty:
+                reads.extend(((), 0))
+            else:
+                tags = tuple(y if field.tags[y] is None else field.tags[y]
+                             for y in box.rows if y in present)
+                reads.extend((tags, len(box.words)))
         luma_value = normalize(luma_sums.product, luma_sums.weight, "luma")
         chroma_value = normalize(chroma_sums.product, chroma_sums.weight, "chroma")
 
@@ -514,4 +534,5 @@ class Model:
         return Pixel(data=chroma_value << 10 | luma_value,
                      flags=fp.flags,
                      status=status,
-                     undefined=luma_sums.undefined or chroma_sums.undefined)
+                     undefined=luma_sums.undefined or chroma_sums.undefined,
+                     reads=tuple(reads))

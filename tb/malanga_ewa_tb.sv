@@ -143,6 +143,9 @@ module malanga_ewa_tb;
   logic [255:0] expect_reset_mem [MAX_FOOTPRINTS];
   logic [63:0]  admission_mem [MAX_FOOTPRINTS];
   logic [63:0]  admission_reset_mem [MAX_FOOTPRINTS];
+  // reads of each footprint, after a header word (see tests/gen_cases.py)
+  logic [191:0] reads_mem [MAX_FOOTPRINTS + 1];
+  logic [191:0] reads_reset_mem [MAX_FOOTPRINTS + 1];
 
   string   test_name;
   string   case_root;
@@ -161,6 +164,9 @@ module malanga_ewa_tb;
   longint  timeout_cycles = 0;
   bit      loaded = 0;
   bit      verbose = 0;
+  bit      read_check = 0;
+  bit      reads_bounded = 0;
+  int      read_lines = 0;
 
   // progress and results
   longint  edge_count = 0;
@@ -291,6 +297,16 @@ module malanga_ewa_tb;
       $readmemh({case_dir, "expect_reset.hex"}, expect_reset_mem);
       $readmemh({case_dir, "admission_reset.hex"}, admission_reset_mem);
     end
+    if (read_check) begin
+      reads_mem[0] = 'x;
+      $readmemh({case_dir, "reads.hex"}, reads_mem);
+      if (params[P_RESET_TABLE] != 0) begin
+        reads_reset_mem[0] = 'x;
+        $readmemh({case_dir, "reads_reset.hex"}, reads_reset_mem);
+      end
+      reads_bounded = reads_mem[0][0];
+      read_lines = int'(reads_mem[0][31:8]);
+    end
     footprint_count = params[P_FOOTPRINTS];
     word_count = params[P_WORDS];
     fp_gap_percent = params[P_FP_GAP];
@@ -314,6 +330,10 @@ module malanga_ewa_tb;
       fatal($sformatf("run data missing or too large in %s", case_dir));
     end else if ($isunknown(admission_mem[footprint_count - 1])) begin
       fatal($sformatf("admission bounds missing in %s", case_dir));
+    end else if (read_check && ($isunknown(reads_mem[0]) || $isunknown(reads_mem[footprint_count])
+                                || (params[P_RESET_TABLE] != 0 && $isunknown(reads_reset_mem[footprint_count]))
+                                || read_lines > MAX_WORDS)) begin
+      fatal($sformatf("read check: read record missing or too large in %s", case_dir));
     end
     loaded = 1;
   endtask
@@ -325,6 +345,15 @@ module malanga_ewa_tb;
       test_name = "workload";
     end
     verbose = $test$plusargs("verbose");
+    // The read check of the line banks, for the runs that ask for it; the
+    // scan-shift, reset and power simulations leave it off.
+    read_check = $test$plusargs("read_check");
+    if (read_check) begin
+      realtime period;
+      period = 12.35;
+      void'($value$plusargs("period_ns=%f", period));
+      sram_read_check::start(period);
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -357,6 +386,138 @@ module malanga_ewa_tb;
     {fp_flags, fp_cr, fp_c, fp_b, fp_a, fp_v, fp_u} = '0;
   end
 
+  // Read check: each accepted footprint may read the union of its lines in
+  // either kind, and takes its reads from the table of its pixel. A footprint
+  // whose pixel is checked has made all its reads; one lost to a core reset
+  // may have made any part of them.
+  localparam byte READ_NONE = 0;
+  localparam byte READ_ACCEPTED = 1;
+  localparam byte READ_DONE = 2;
+  byte         read_state [MAX_FOOTPRINTS];
+  bit          read_table [MAX_FOOTPRINTS];
+
+  initial begin
+    foreach (read_state[i]) read_state[i] = READ_NONE;
+    foreach (read_table[i]) read_table[i] = 0;
+  end
+
+  function automatic logic [191:0] read_record(input int index);
+    return read_table[index] ? reads_reset_mem[index + 1] : reads_mem[index + 1];
+  endfunction
+
+  task automatic note_read_need(input int index);
+    logic [191:0] record;
+    if (!read_check) begin
+      return;
+    end
+    read_state[index] = READ_ACCEPTED;
+    read_table[index] = use_reset_table;
+    record = read_record(index);
+    for (int kind = 0; kind < 2; kind++) begin
+      sram_read_check::need(int'(record[96 * kind +: 16]), int'(record[96 * kind + 16 +: 16]));
+    end
+  endtask
+
+  // reads count from the release of the core reset
+  always @(rst_n) begin
+    sram_read_check::counting = rst_n === 1'b1;
+  end
+
+  // failures that the macros' check reports
+  always @(posedge clk) begin
+    while (sram_read_check::messages.size() > 0) begin
+      fail(sram_read_check::messages.pop_front());
+    end
+  end
+
+  function automatic string bound_text(input int low);
+    string text;
+    text = "";
+    if (reads_bounded) begin
+      text = $sformatf(" at most and %0d at least", low);
+    end
+    return text;
+  endfunction
+
+  int read_low [2][MAX_WORDS];
+  int read_high [2][MAX_WORDS];
+
+  // Reads of each line and kind against the model: equal, or between the
+  // bounds in a run whose footprints can take several settings sets or be
+  // lost to a core reset.
+  task automatic check_reads();
+    int total_low [2];
+    int total_high [2];
+    int misses;
+    string kind_name [2];
+    string held;
+    kind_name[0] = "luma";
+    kind_name[1] = "chroma";
+    if (!read_check) begin
+      return;
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      total_low[kind] = 0;
+      total_high[kind] = 0;
+      for (int line = 0; line < read_lines; line++) begin
+        read_low[kind][line] = 0;
+        read_high[kind][line] = 0;
+      end
+    end
+    for (int index = 0; index < footprint_count; index++) begin
+      logic [191:0] record;
+      if (read_state[index] == READ_NONE) begin
+        continue;
+      end
+      record = read_record(index);
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [95:0] bounds;
+        bounds = record[96 * kind +: 96];
+        // union of the lines, with the most words
+        for (int line = int'(bounds[15:0]); line <= int'(bounds[31:16]); line++) begin
+          read_high[kind][line] += int'(bounds[79:72]);
+        end
+        total_high[kind] += int'(bounds[95:88]);
+        if (read_state[index] == READ_DONE) begin
+          // lines of every set, with the fewest words
+          for (int line = int'(bounds[47:32]); line <= int'(bounds[63:48]); line++) begin
+            read_low[kind][line] += int'(bounds[71:64]);
+          end
+          total_low[kind] += int'(bounds[87:80]);
+        end
+      end
+    end
+    misses = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      if (!reads_bounded && total_low[kind] != total_high[kind]) begin
+        fail($sformatf("read check: %s reads of this run are held to equality, but its footprints give %0d to %0d",
+                       kind_name[kind], total_low[kind], total_high[kind]));
+      end
+      if (sram_read_check::total_reads[kind] < total_low[kind]
+          || sram_read_check::total_reads[kind] > total_high[kind]) begin
+        fail($sformatf("read check: %0d %s reads, expected %0d%s", sram_read_check::total_reads[kind],
+                       kind_name[kind], total_high[kind],
+                       bound_text(total_low[kind])));
+      end
+      for (int line = 0; line < read_lines; line++) begin
+        int count;
+        count = sram_read_check::reads_of(kind[0], line);
+        if (count < read_low[kind][line] || count > read_high[kind][line]) begin
+          misses++;
+          if (misses <= 4) begin
+            fail($sformatf("read check: line %0d, %0d %s reads, expected %0d%s", line, count,
+                           kind_name[kind], read_high[kind][line],
+                           bound_text(read_low[kind][line])));
+          end
+        end
+      end
+    end
+    held = reads_bounded ? "between bounds" : "to equality";
+    $display("reads: luma %0d (expected %0d to %0d), chroma %0d (expected %0d to %0d), %0d lines, held %s",
+             sram_read_check::total_reads[0], total_low[0], total_high[0],
+             sram_read_check::total_reads[1], total_low[1], total_high[1], read_lines, held);
+  endtask
+
   // accepted footprints, in order, waiting for their pixels
   int      accepted_index [$];
   longint  accepted_edge [$];
@@ -383,6 +544,7 @@ module malanga_ewa_tb;
         fail("footprint transferred during core reset");
       end
       check_admission(fp_link_index);
+      note_read_need(fp_link_index);
       accepted_index.push_back(fp_link_index);
       accepted_edge.push_back(edge_count);
       accepted_time.push_back($realtime);
@@ -416,10 +578,18 @@ module malanga_ewa_tb;
     {ln_eol, ln_sof, ln_data} = '0;
   end
 
+  // A word starts a line when it is the first, carries ln_sof or follows a
+  // word with ln_eol; the read check numbers lines by these starts.
+  bit ln_line_open = 0;
+
   always @(posedge clk) begin
     bit link_free;
     link_free = !ln_valid;
     if (ln_valid && ln_ready) begin
+      if (!ln_line_open || ln_sof) begin
+        sram_read_check::line_start($realtime);
+      end
+      ln_line_open = !ln_eol;
       if (in_core_reset) begin
         fail("line word transferred during core reset");
       end
@@ -605,6 +775,9 @@ module malanga_ewa_tb;
     accept_time = accepted_time.pop_front();
     after_reset = accepted_after_reset.pop_front();
     record = after_reset ? expect_reset_mem[index] : expect_mem[index];
+    if (read_check) begin
+      read_state[index] = READ_DONE;
+    end
     region = record[249:244];
     sets = record[243:242];
 
@@ -984,6 +1157,7 @@ module malanga_ewa_tb;
       fail($sformatf("%0d pixels checked and %0d lost for %0d footprints", pixels_checked,
                      pixels_lost, footprint_count));
     end
+    check_reads();
     if (bypass_checked < 100 || bypass_latency() != 2) begin
       fail($sformatf("bypass latency measured as %0d cycles over %0d cycles", bypass_latency(),
                      bypass_checked));

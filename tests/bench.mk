@@ -30,6 +30,10 @@ BENCH_RUNS := workload:1 flat:2 scan:3 late_lines:4 rotation:5 fields:6 chroma:7
               status:9 core_reset:10 apb_reset:11 sd_rotation:12
 BENCH_RUN_NAMES := $(foreach run,$(BENCH_RUNS),$(firstword $(subst :, ,$(run))))
 
+# The runs' plusargs beyond the name and seed, as in the design description:
+# the read check of the line banks (tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv)
+BENCH_PLUSARGS ?= +read_check
+
 BENCH_BINARY := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 # names the defines that the binary was built with, so that other ones rebuild it
 BENCH_DEFINES_STAMP := $(BENCH_DIR)/defines.$(shell echo '$(BENCH_DEFINES)' | sha256sum | cut -c1-12)
@@ -53,12 +57,12 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB) $(BENCH_DEFINES_STAMP)
 	  || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
 
 bench: $(BENCH_BINARY)
-	tests/run_bench.sh $(BENCH_DIR)/verilator-runs $(BENCH_JOBS) "$(BENCH_BINARY)" $(BENCH_RUNS)
+	tests/run_bench.sh $(BENCH_DIR)/verilator-runs $(BENCH_JOBS) "$(BENCH_BINARY) $(BENCH_PLUSARGS)" $(BENCH_RUNS)
 
 bench-sim:
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_DEFINE_OPTIONS) $(BENCH_CELL_OPTIONS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/files.f
-	tests/run_bench.sh $(BENCH_DIR)/sim-runs $(BENCH_JOBS) "$(RUN_SIMULATOR) -f $(BENCH_DIR)/files.f" \
+	tests/run_bench.sh $(BENCH_DIR)/sim-runs $(BENCH_JOBS) "$(RUN_SIMULATOR) -f $(BENCH_DIR)/files.f $(BENCH_PLUSARGS)" \
 	  $(BENCH_RUNS)
 
 bench-cases:

@@ -50,7 +50,7 @@ endef
 check-flags-contract:
 	@rm -rf $(CONTRACT_DIR)/runs
 	$(call contract_build,$(CONTRACT_DIR),$(BENCH_RTL))
-	tests/run_bench.sh $(CONTRACT_DIR)/runs $(BENCH_JOBS) "$(CONTRACT_BINARY)" $(BENCH_RUNS)
+	tests/run_bench.sh $(CONTRACT_DIR)/runs $(BENCH_JOBS) "$(CONTRACT_BINARY) $(BENCH_PLUSARGS)" $(BENCH_RUNS)
 	$(call contract_verdicts,$(CONTRACT_DIR)/runs,$(BENCH_RUNS))
 	@echo "check-flags-contract: the sum contract held in all $(words $(BENCH_RUNS)) runs at $(BENCH_ROWS) rows"
 

@@ -522,9 +522,28 @@ class Window:
     needed: tuple
 
 
+def line_ordinals(lines):
+    """Number of each line on the link, as the testbench counts them.
+
+    A word starts a line when it is the first word, carries ln_sof or follows
+    a word with ln_eol, so a line sent in parts keeps the number of its first
+    part.
+    """
+    ordinals = []
+    count = -1
+    open_line = False
+    for line in lines:
+        if line.sof or not open_line:
+            count += 1
+        ordinals.append(count)
+        open_line = not line.eol
+    return ordinals
+
+
 def simulate(case, switches, mid_reset=False, window_lines=ewa.WINDOW_LINES, trace=None):
     """Model run of the case, with the windows of every acceptance appended to trace if given."""
     model = ewa.Model(window_lines)
+    ordinals = line_ordinals(case.lines)
     field_number = 0
     next_line = 0
     pixels = []
@@ -553,7 +572,7 @@ def simulate(case, switches, mid_reset=False, window_lines=ewa.WINDOW_LINES, tra
                                     f"that never come")
                 line = case.lines[next_line]
                 line_status[next_line] = model.send_line(line.words, line.sof, line.line_words,
-                                                         eol=line.eol)
+                                                         eol=line.eol, tag=ordinals[next_line])
                 next_line += 1
         if trace is not None:
             if fp.flags & ewa.FLAG_START_OF_FIELD:
@@ -654,6 +673,8 @@ class Expected:
         self.sets = [0] * count
         self.flags = [0] * count
         self.values = [dict() for _ in range(count)]
+        # the bank reads of every variant in which the footprint was run
+        self.reads = [set() for _ in range(count)]
 
     def record(self, index, set_index, partner_set, pixel, case):
         key = (set_index, partner_set)
@@ -665,6 +686,7 @@ class Expected:
                             f"its own set and its partner's")
         self.values[index][key] = value
         self.flags[index] = pixel.flags
+        self.reads[index].add(pixel.reads)
 
 
 def expected_pixels(case, mid_reset=False):
@@ -682,6 +704,7 @@ def expected_pixels(case, mid_reset=False):
         stop = region.start + region.length - 1
         for index in range(region.start, min(stop + 1, count)):
             expected.values[index] = {}
+            expected.reads[index] = set()
             expected.region[index] = region.ident
             expected.sets[index] = sets
         for points in monotone_points(sets, region.start, stop):
@@ -695,7 +718,8 @@ def expected_pixels(case, mid_reset=False):
                     expected.record(index, own, partner, pixel, case)
                     status_may[index] |= pixel.status ^ status_must[index]
                     status_must[index] &= pixel.status
-                elif data_care(pixel) != data_care(baseline.pixels[index]):
+                elif (data_care(pixel) != data_care(baseline.pixels[index])
+                      or pixel.reads != baseline.pixels[index].reads):
                     raise CaseError(f"{case.name}: footprint {index} outside region "
                                     f"{region.ident} depends on its switch points {points}")
             if outcome.line_status != baseline.line_status:
@@ -753,6 +777,59 @@ def expect_word(expected, index):
             slot = combination(set_index, partner_set)
             word |= 1 << (250 + slot) | (care << 20 | data) << (40 * slot)
     return word
+
+
+def reads_word(case, index, variants):
+    """Bounds of one footprint's bank reads over the variants that it can take.
+
+    For each kind, from bit 0 for luma and bit 96 for chroma: the union and
+    the intersection of the lines read (first and last, 16 bits each, an empty
+    range as first 1 and last 0), the fewest and most box words, and the fewest
+    and most reads.
+    """
+    word = 0
+    for kind in range(2):
+        ranges = []
+        words = []
+        totals = []
+        for reads in variants:
+            lines, count = reads[2 * kind], reads[2 * kind + 1]
+            if lines and list(lines) != list(range(lines[0], lines[0] + len(lines))):
+                raise CaseError(f"{case.name}: footprint {index} reads lines {lines}, which do not "
+                                f"follow each other on the link")
+            ranges.append((lines[0], lines[-1]) if lines else None)
+            words.append(count)
+            totals.append(len(lines) * count)
+        present = [r for r in ranges if r is not None]
+        union = (min(r[0] for r in present), max(r[1] for r in present)) if present else (1, 0)
+        if present and len(present) == len(ranges):
+            common = (max(r[0] for r in present), min(r[1] for r in present))
+        else:
+            common = (1, 0)
+        if common[0] > common[1]:
+            common = (1, 0)
+        fields = [union[0], union[1], common[0], common[1]]
+        if max(fields) > 0xFFFF or max(totals) > 0xFF:
+            raise CaseError(f"{case.name}: footprint {index} reads out of the record's range")
+        value = (union[0] | union[1] << 16 | common[0] << 32 | common[1] << 48
+                 | min(words) << 64 | max(words) << 72 | min(totals) << 80 | max(totals) << 88)
+        word |= value << (96 * kind)
+    return word
+
+
+def reads_words(case, expected, bounded):
+    """The run's read record: a header (bit 0 bounded, bits 8 on the number of lines), then one
+    word per footprint."""
+    ordinals = line_ordinals(case.lines)
+    line_count = ordinals[-1] + 1 if ordinals else 0
+    words = [int(bounded) | line_count << 8]
+    for index in range(len(case.footprints)):
+        variants = expected.reads[index]
+        if not bounded and len(variants) != 1:
+            raise CaseError(f"{case.name}: footprint {index} has {len(variants)} sets of reads in "
+                            f"a run held to equality")
+        words.append(reads_word(case, index, sorted(variants)))
+    return words
 
 
 def resolve_ops(case, baseline, status_must, status_may, reset_outcome=None):
@@ -884,10 +961,16 @@ def write_case(case, cases=CASES):
     write_hex(os.path.join(folder, "expect.hex"), 64,
               [expect_word(expected, i) for i in range(len(case.footprints))])
     write_hex(os.path.join(folder, "admission.hex"), 16, [high << 32 | low for low, high in bounds])
-    reset_paths = [os.path.join(folder, name) for name in ("expect_reset.hex", "admission_reset.hex")]
+    # Runs whose footprints can take one of several settings sets or be lost
+    # to a core reset are held between bounds, the others to equality.
+    bounded = bool(case.regions) or case.mid_reset is not None
+    write_hex(os.path.join(folder, "reads.hex"), 48, reads_words(case, expected, bounded))
+    reset_paths = [os.path.join(folder, name)
+                   for name in ("expect_reset.hex", "admission_reset.hex", "reads_reset.hex")]
     if reset_expected is not None:
         write_hex(reset_paths[0], 64, [expect_word(reset_expected, i) for i in range(len(case.footprints))])
         write_hex(reset_paths[1], 16, [high << 32 | low for low, high in reset_bounds])
+        write_hex(reset_paths[2], 48, reads_words(case, reset_expected, bounded))
     else:
         for path in reset_paths:
             if os.path.exists(path):
