@@ -284,6 +284,33 @@ module malanga_ewa_tb;
     level_matches = 1;
   endtask
 
+  // A read record for every footprint of the run: the file must be there,
+  // its header must count the run's footprints and its lines, and no
+  // footprint's word may be zero, which no record is, so that a missing or
+  // short file fails in a two-state simulator as well.
+  task automatic load_reads(input string name, ref logic [191:0] memory [MAX_FOOTPRINTS + 1]);
+    int file;
+    file = $fopen({case_dir, name}, "r");
+    if (file == 0) begin
+      fatal($sformatf("read check: no %s%s", case_dir, name));
+      return;
+    end
+    $fclose(file);
+    foreach (memory[i]) memory[i] = '0;
+    $readmemh({case_dir, name}, memory);
+    if (memory[0][63:32] !== 32'(footprint_count) || memory[0][31:8] == 0) begin
+      fatal($sformatf("read check: %s%s records %0d footprints and %0d lines, the run has %0d footprints",
+                      case_dir, name, memory[0][63:32], memory[0][31:8], footprint_count));
+      return;
+    end
+    for (int index = 1; index <= footprint_count; index++) begin
+      if (memory[index] == '0 || $isunknown(memory[index])) begin
+        fatal($sformatf("read check: %s%s has no record of footprint %0d", case_dir, name, index - 1));
+        return;
+      end
+    end
+  endtask
+
   // run data and parameters
   task automatic load_run();
     foreach (params[i]) params[i] = '0;
@@ -297,17 +324,15 @@ module malanga_ewa_tb;
       $readmemh({case_dir, "expect_reset.hex"}, expect_reset_mem);
       $readmemh({case_dir, "admission_reset.hex"}, admission_reset_mem);
     end
+    footprint_count = params[P_FOOTPRINTS];
     if (read_check) begin
-      reads_mem[0] = 'x;
-      $readmemh({case_dir, "reads.hex"}, reads_mem);
+      load_reads("reads.hex", reads_mem);
       if (params[P_RESET_TABLE] != 0) begin
-        reads_reset_mem[0] = 'x;
-        $readmemh({case_dir, "reads_reset.hex"}, reads_reset_mem);
+        load_reads("reads_reset.hex", reads_reset_mem);
       end
       reads_bounded = reads_mem[0][0];
       read_lines = int'(reads_mem[0][31:8]);
     end
-    footprint_count = params[P_FOOTPRINTS];
     word_count = params[P_WORDS];
     fp_gap_percent = params[P_FP_GAP];
     ln_gap_percent = params[P_LN_GAP];
@@ -330,10 +355,8 @@ module malanga_ewa_tb;
       fatal($sformatf("run data missing or too large in %s", case_dir));
     end else if ($isunknown(admission_mem[footprint_count - 1])) begin
       fatal($sformatf("admission bounds missing in %s", case_dir));
-    end else if (read_check && ($isunknown(reads_mem[0]) || $isunknown(reads_mem[footprint_count])
-                                || (params[P_RESET_TABLE] != 0 && $isunknown(reads_reset_mem[footprint_count]))
-                                || read_lines > MAX_WORDS)) begin
-      fatal($sformatf("read check: read record missing or too large in %s", case_dir));
+    end else if (read_check && read_lines > MAX_WORDS) begin
+      fatal($sformatf("read check: %0d lines in %sreads.hex, more than %0d", read_lines, case_dir, MAX_WORDS));
     end
     loaded = 1;
   endtask

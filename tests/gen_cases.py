@@ -818,11 +818,11 @@ def reads_word(case, index, variants):
 
 
 def reads_words(case, expected, bounded):
-    """The run's read record: a header (bit 0 bounded, bits 8 on the number of lines), then one
-    word per footprint."""
+    """The run's read record: a header (bit 0 bounded, bits 8 to 31 the number of lines, bits 32
+    to 63 the number of footprints), then one word per footprint, never zero."""
     ordinals = line_ordinals(case.lines)
     line_count = ordinals[-1] + 1 if ordinals else 0
-    words = [int(bounded) | line_count << 8]
+    words = [int(bounded) | line_count << 8 | len(case.footprints) << 32]
     for index in range(len(case.footprints)):
         variants = expected.reads[index]
         if not bounded and len(variants) != 1:
