@@ -32,13 +32,20 @@ release  commit                        what it holds
                                        the testbench runs extended; signed off
                                        under the release bars (run R4)
 1.2      1071438                       ``malanga_ewa`` as in 1.1.1, signed off
-                                       under the release bars (run R5), and
-                                       the nine-bank derivative
-                                       ``malanga_ewa_r8``, whose sign-off on
-                                       the same commit ends open on one
-                                       mutant bar (run S18), so that it fails
-                                       at a release; the mutant that holds
-                                       the bar is proved to change no output
+                                       under the release bars (run R6, after
+                                       R5 on the same checkout stopped for
+                                       want of memory), and the nine-bank
+                                       derivative ``malanga_ewa_r8``, whose
+                                       sign-off on the same commit ends open
+                                       on one mutant bar (run S18), so that
+                                       it fails at a release; the mutant that
+                                       holds the bar is proved to change no
+                                       output
+1.2.1    4e83bf5                       both levels with the layouts, netlists
+                                       and views of 1.2, and the read rule of
+                                       the line banks under test; both signed
+                                       off under the release bars in one
+                                       ``make signoff`` (runs R7, R8)
 =======  ============================  ========================================
 
 The views of 1.1 and 1.1.1 are the same layout. The runs that sign each
@@ -184,13 +191,13 @@ configuration of the requirements: 8 rows walked in parallel, nine banks
 and an 8-line window, which serves rotations of about 0.3 degrees at 1:1
 instead of 0.24. It is built from the same RTL as ``malanga_ewa`` and
 shares its top module, so its cell name is also ``malanga_ewa``. A chip
-carries one of the two. Its whole sign-off (run S18, commit 1071438)
-passes every check but the general mutant draw, which catches 25 of 30
-against a bar of 26, so it ends open, not signed off (see the README).
-The survivor that keeps it short, normalizer line 185, is proved by the
-project to change no output of the block, from reset, under any inputs:
-the sign-off command's prover leaves it undecided, and the row in
-``signoff/pending`` is a ``tool:`` row that names the project's proof.
+carries one of the two. In release 1.2 its whole sign-off (run S18,
+commit 1071438) passed every check but the general mutant draw, 25 of 30
+against a bar of 26. Release 1.2.1 tests the read rule of the line banks,
+which catches one more mutant, and the derivative is signed off under the
+release bars (run R8, commit 4e83bf5) with the layout and views of 1.2.
+The views of 1.2 and 1.2.1 come from one layout: the final DEFs and
+synthesized netlists are byte-identical.
 
 Views of the derivative
 -----------------------

@@ -64,6 +64,12 @@ S17   derivative with the antenna ECO, --record, c62c7a7: OPEN on mutants       
 R5    release 1.2, malanga_ewa, --release, 1071438: FAIL, rtl killed (memory)   sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 S18   release 1.2, derivative, --record, 1071438: OPEN on mutants (tool: row)   sign-off       0.731   0      0.104  --        0    48,100 / 44.5  ``signoff.rst``
 R6    release 1.2, malanga_ewa, --release, 1071438, again: PASS, 18/18          sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+S19   malanga_ewa draw, design/bench/mutants, 1071438: walker 193 survives      sign-off       --      --     --     --        --   --             ``signoff.rst``
+S20   derivative draw, design/bench/mutants, 1071438: 25/30, walker 193 too     sign-off       --      --     --     --        --   --             ``signoff.rst``
+S21   malanga_ewa, read check, design/bench/mutants, 0c43457's tree: 27/30      sign-off       --      --     --     --        --   --             ``signoff.rst``
+S22   derivative, read check, design/bench/mutants, 0c43457's tree: 26/30       sign-off       --      --     --     --        --   --             ``signoff.rst``
+R7    release 1.2.1, malanga_ewa, --release, 4e83bf5: PASS, 27/30, 18/18        sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+R8    release 1.2.1, derivative, --release, 4e83bf5: PASS, 26/30, 18/18         sign-off       0.731   0      0.104  --        0    48,100 / 44.5  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

@@ -39,8 +39,10 @@ Each release is named by its commit on `main`; no instruction needs a
 tag. To build an older release, check out its commit and run `make`
 there (for release 1.0: `git checkout a3c68b7`, then `make`, which builds
 its frozen close, the ECO of the kit update on it and both view sets).
-The head of `main` builds and signs off both levels: `malanga_ewa` as
-released in 1.1.1, and the derivative `malanga_ewa_r8` of release 1.2.
+The head of `main` builds and signs off both levels, as released in
+1.2.1: `malanga_ewa` with the layout of 1.1.1 and the derivative
+`malanga_ewa_r8` with the layout of 1.2, both under the read check of the
+line banks that 1.2.1 adds.
 
 | release | commit | holds | sign-off |
 |---|---|---|---|
@@ -48,6 +50,7 @@ released in 1.1.1, and the derivative `malanga_ewa_r8` of release 1.2.
 | 1.1 | 15e2b1d | power recovery: SRAM port gates, register gating, a new layout native on the updated kit | R2: `--release`, `SIGNOFF FAIL` on the general mutant draw alone (25 of 30, bar 26); signed off outside a release with three extra runs (S13, ced7cb6, `SIGNOFF PASS`) |
 | 1.1.1 | 61b365e | the RTL, flow and layout of 1.1, with the twelve testbench runs extended | R4: `--release` on a clean checkout, `SIGNOFF PASS` (30 passed; general mutants 26 of 30, control 18 of 20; record 18 of 18) |
 | 1.2 | 1071438 | `malanga_ewa` as in 1.1.1, and the nine-bank derivative `malanga_ewa_r8` | on one clean checkout: R6, `malanga_ewa` under `--release`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 26 of 30 and control 18 of 20, every figure equal to R4's); S18, `malanga_ewa_r8` with `--record`, `SIGNOFF OPEN` with only the general mutant draw open (28 passed, die goal met). R5, the first `malanga_ewa` run of the same `make signoff`, failed only because its RTL check's Yosys was killed for want of memory, and R6 ran it again. The open row is a `tool:` row: the project's proof shows that the mutant which holds the draw at 25 of 30 changes no output, and stands in for the command's prover. While that row stands, the derivative fails under `--release`, which admits no open row |
+| 1.2.1 | 4e83bf5 | both levels as in 1.2 (synthesized netlists, final DEFs and workload VCDs byte-identical to 1.2's), with the read rule of the line banks under test | one `make signoff` on a clean checkout, both levels under `--release`: R7, `malanga_ewa`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 27 of 30, control 18 of 20); R8, `malanga_ewa_r8`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 26 of 30, control 18 of 20, die goal met) |
 
 Release 1.1 recovers power with the interface of release 1.0. Each SRAM
 port is clocked only in the cycles in which it is selected, twelve clock
@@ -96,6 +99,18 @@ mutant draw at 25 of 30, one short of its bar, in `signoff/pending` as a
 proved by the project to change no output (see the status). On the same
 checkout, `malanga_ewa` passed under the release bars (run R6).
 
+Release 1.2.1 tests the two rules of the read ports that the interface
+notes' table "Where requests meet" states: the write bank is never read,
+and a window bank that a footprint does not need is not read for it. The
+check sits in the testbench's model of the SRAM macro, so that the RTL,
+mutant and netlist simulations all carry it, and it compares the reads of
+each line and kind with the model's. It catches the general mutant at
+walker line 193 at both levels, which survived in 1.2, so the
+derivative's general draw reaches its bar (26 of 30) and
+`signoff/pending` is gone. The RTL, the flow and both layouts are 1.2's:
+both synthesized netlists, final DEFs and workload VCDs are
+byte-identical to 1.2's.
+
 Power and IR drop count each SRAM at what its typical Liberty gives at the
 workload's activity plus the specification's 5 mW, which the sign-off
 command adds to every instance. In 1.1 the eight SRAMs take 54.2 mW of the
@@ -109,7 +124,7 @@ so SRAM paths and power are estimates. Both columns are timed with the
 updated Liberty and the raised extraction rules. Each figure names its
 run; the runs are in [runs/](runs/README.rst).
 
-| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 and 1.1.1, one layout (S12, commit 4c3feb0) | derivative `malanga_ewa_r8` (S18, commit 1071438) |
+| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 to 1.2.1, one layout (S12, commit 4c3feb0; R7, commit 4e83bf5) | derivative `malanga_ewa_r8`, releases 1.2 and 1.2.1, one layout (S18, commit 1071438; R8, commit 4e83bf5) |
 |---|---|---|---|---|
 | power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) | 118.60 mW, 61.1 of it in the SRAMs; the derivative has no power target (S18) |
 | core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) | setup slack +0.731 ns (S18) |
@@ -130,83 +145,99 @@ run; the runs are in [runs/](runs/README.rst).
 | size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration (S18) |
 | kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) | 0 banned in the synthesized and final netlists; native (S18) |
 | DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) | clean (S18) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`) | 12 runs at 8 rows pass; 100% of lines, 95.8% of branches; 25 of 30 (bar 26, open) and 18 of 20 mutants (S18) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`); 1.2.1: the 12 runs with the read check, 27 of 30 and 18 of 20 mutants (R7, `--release`) | 1.2: 12 runs at 8 rows pass; 100% of lines, 95.8% of branches; 25 of 30 (bar 26, open) and 18 of 20 mutants (S18); 1.2.1: the 12 runs with the read check, 26 of 30 (bar 26) and 18 of 20 mutants (R8, `--release`) |
 
 ## Status
 
-Release 1.2 is commit 1071438. Its figures come from one clean checkout
-of it: `make signoff THREADS=8` ran `malanga_ewa` under `--release` (run
-R5) and the derivative with `--record` (run S18), and `make signoff-level
-LEVEL=malanga_ewa SIGNOFF_FLAGS=--release` then ran `malanga_ewa` again
-(run R6), because R5's RTL check stopped when the machine ran out of
-memory (its Yosys killed, with CI and the proofs' log run beside it). R6
-reused R5's layout by its content keys. Figures of releases 1.0 to 1.1.1
-name their own runs.
+Release 1.2.1 is commit 4e83bf5. Its figures come from one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of it, with the
+lock in place, an empty build folder and nothing else of size on the
+machine: `malanga_ewa` (run R7), then the derivative (run R8), each under
+the release bars and each followed by the project's own checks. Figures of
+releases 1.0 to 1.2 name their own runs.
 
-Closed for `malanga_ewa`: everything that its targets and the release
-bars require. R6 ended in `SIGNOFF PASS`, 30 checks passed, every figure
-equal to R4's and within its record (18 of 18), general mutants 26 of 30
-and control 18 of 20. The project's own checks passed after it, among
-them the port traces against 1.0 (12 of 12 runs equal), the synthesized
-netlist's proof against 1.1.1's RTL, the antenna check's failing case and
-the sum contract over its twelve runs. Its synthesized netlist has 1.1.1's sha256
-(3d6c899c1ead6b81...); the open antenna check, which now reads its routed
-DEF as a report, finds no violation there (R5's flow log). This run's
-DEFs were not compared with 1.1.1's, as no earlier build is on this
-machine (S16 found them byte-identical on cbedea9); their sha256 are in
-[runs/signoff.rst](runs/signoff.rst) for later comparisons.
+Closed for both levels: everything that their targets and the release
+bars require.
 
-Closed for the derivative `malanga_ewa_r8`: the level plumbing (D2, D3),
-the data at 8 rows with its premise checks (D1), the trial synthesis
-(42,017 cells, D5), the outline and RTL freeze (commit 952854b: die
-3368.58 x 2216.80 um, 7,467,468 um2, within the die goal of 7,460,000 to
-7,470,000 um2 that the limits now hold), the floorplan with the ninth
-bank, the designed pin order, the layout's closure classes
-([runs/closure_r8.rst](runs/closure_r8.rst)), the hand-off views with
-`r8` in their names, power by unit and kind, CI for both levels side by
-side (D4) and `make signoff` for both. S18 passed 28 checks, every one
-but the general mutant draw, among them DRC, LVS, timing at every corner
-(setup +0.731 ns, hold +0.104 ns), power 118.60 mW and the goals, with
-the die at 7,467,468 um2 within its goal; every figure equals S17's, and
-`--record` left `runs/signoff.csv` unchanged. The control draw caught 18
-of 20. The project's own checks passed after it (the floorplan at 44.5%,
-pin order, supplies, equivalence, reset, scan shift, banned cells, the
-antenna check's failing case, the sum contract over the twelve runs, and
-both proofs of the mutant at normalizer line 185 with their failing
-cases, the contract's proved in 52 s and its failing case asserted in
-frame 79).
+- `malanga_ewa`: R7 ended in `SIGNOFF PASS`, 30 checks passed, the
+  record 18 of 18, general mutants 27 of 30 and control 18 of 20, every
+  figure equal to R6's (power 105.98 mW, setup +0.730 ns, hold +0.094 ns).
+- `malanga_ewa_r8`: R8 ended in `SIGNOFF PASS`, 30 checks passed,
+  the record 18 of 18, general mutants 26 of 30 (bar 26) and control 18
+  of 20, the die within its goal, every figure equal to S18's (power
+  118.60 mW, setup +0.731 ns, hold +0.104 ns). The derivative is signed
+  off under the release bars for the first time: the general draw, which
+  held it open in 1.2, now meets its bar, and `signoff/pending` is gone.
+- The read rule of the line banks is under test (see below). It catches
+  the mutant at walker line 193 at both levels, which raises the general
+  draws by one each.
+- Nothing else moved: both levels' synthesized netlists, final DEFs and
+  workload VCDs are byte-identical to release 1.2's (sha256 in
+  [runs/signoff.rst](runs/signoff.rst)).
+- The project's own checks passed after each run: the floorplan (44.7% and 44.5%), the pin order and its failing case, supplies, equivalence of the placed netlist, the four-state reset, scan shift, no banned instance, the antenna check's failing case, the sum contract over the twelve runs and its failing case, the read check's two failing cases, and for `malanga_ewa` the port traces (12 of 12 equal to 1.0's) and the netlist proved equal to 1.1.1's RTL, for the derivative the four proof runs of normalizer line 185.
 
-Open: the derivative's general mutant draw, 25 of 30 against a bar of
-26, stands in `signoff/pending` as a `tool:` row, so the derivative's
-whole sign-off ends in `SIGNOFF OPEN`, not `SIGNOFF PASS`, and under
-`--release` it fails on that row. Its new survivor is normalizer line
-185, the load condition of `pixel_flags` inverted, which the command's
-prover leaves undecided and counts as a survivor. The project proves that
-it changes no output of the block at 8 rows, from reset, under any
-inputs, with the SRAMs' read data free, in two parts that compose (Yosys
-and ABC's property directed reachability):
+The read check. The interface notes' table "Where requests meet" says
+that the write bank is never read and that a window bank that a
+footprint does not need is not read for it. Since 1.1 a read port is
+clocked only when selected, so a read that breaks either rule costs power
+and changes no pixel. The check lives in the bench's model of the SRAM
+macro (`tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv`), so the RTL, mutant and
+netlist simulations all carry it; the plusarg `+read_check` of the twelve
+runs switches it on, and it counts from the release of `rst_n`.
+
+- The bench numbers lines by its own count of line starts on the link,
+  and learns which bank holds each line from the port-0 writes at address
+  0.
+- The model gives the expected reads: for each accepted footprint and each
+  kind, each box word reads each box row that the window holds once.
+- Reads are compared per line and kind. Nine runs are held to equality.
+  `core_reset`, `settings` and `apb_reset`, whose footprints can be lost
+  to a reset or take one of several setting sets, are held between bounds:
+  at most the reads of every accepted footprint in its largest set, at
+  least those of every footprint whose pixel was checked, in its smallest.
+  The bounds' width is 20 reads a kind in `core_reset`, 115 in
+  `settings` and 144 in `apb_reset`, at both levels.
+- A read of a bank whose latest line no accepted footprint needs fails at
+  once: that is the write-bank rule.
+- Each run prints its reads per kind (`reads:`); the figures are in
+  [runs/signoff.rst](runs/signoff.rst).
+- `make test-read-check` runs its two failing cases at a level and expects
+  `BENCH FAIL` with the check's message in named runs. The drawn mutant
+  (mutant 1, from the sign-off's repeat command) fails 11 runs at each
+  level (not `workload`, where its reads equal the model's). A copy of the
+  RTL that also reads the write bank fails all 12. CI runs it at both
+  levels, and so do the sign-off's own checks.
+
+Open: nothing that the targets or the release bars hold. The weaknesses
+below stand. One step was not run: `runs/signoff.csv` was not renewed
+with `--record` after 1.2.1. It holds no mutant figure (the sign-off
+marks both draws' percentages as not recorded), R7 and R8 found every
+figure that it holds within the record (18 of 18 each) with values
+equal to its own as far as the report prints them; the file is release
+1.2's.
+
+The mutant at normalizer line 185, which held the derivative's draw at 25
+of 30 in release 1.2, stays a survivor: the command's prover, tried
+again with version 1.6d (runs S20, S22 and R8), still leaves it
+undecided. The draw now meets its bar without it. The project's proof
+that it changes no output of the block at 8 rows stays as a record and
+runs in the derivative's own checks and CI, in two parts that compose
+(Yosys and ABC's property directed reachability):
 
 - `make prove-normalizer-flags`: the pixel path (normalizer and pixel
   FIFO) with the mutant gives every output that it gives without it, for
   any inputs that keep the contract that the sums follow: a chroma sum is
   the next sum after its footprint's luma sum and carries the same flags,
-  and the flags change only with a sum (81 s of property directed
-  reachability);
+  and the flags change only with a sum;
 - `make prove-flags-contract`: the whole block keeps that contract, with
-  every input, the SRAMs' read data and the power-up state free (64 s of
-  property directed reachability, after about five minutes of model
-  building).
+  every input, the SRAMs' read data and the power-up state free.
 
 Each part fails on a variant that is not equivalent (`make
 test-normalizer-flags-proof`, `make test-flags-contract-proof`), and the
 contract is also asserted over the twelve bench runs at both levels
-(`make check-flags-contract`). These proofs stand in for the command's
-prover on this mutant; the equivalence tool ended without an answer on
-the whole derivative (2,469 s and 2,346 s of search) and on the pixel path
-(378 s). The design and the draw stay as they are. The other four
-survivors are 1.0's, below. The record of the proof is in
-[runs/signoff.rst](runs/signoff.rst), and the log of all four runs,
-from which the times above come, in [runs/formal_r8.log](runs/formal_r8.log).
+(`make check-flags-contract`). The record of the proof is in
+[runs/signoff.rst](runs/signoff.rst), and the log of its four runs on the
+tree of 1071438 in [runs/formal_r8.log](runs/formal_r8.log).
 
 Findings on release 1.0, worked through on its own RTL and netlists
 ([runs/signoff.rst](runs/signoff.rst)):
@@ -236,13 +267,17 @@ Findings on release 1.0, worked through on its own RTL and netlists
 
 Known weaknesses:
 
-- Mutants: the four general survivors left are 1.0's. Two in the
-  pre-check (now lines 551 and 557) change only how the outermost columns
-  are taken, and an enumeration of every reachable column pattern
-  (`model/tests/test_precheck_columns.py`) finds no footprint that shows
-  them. In the walker, line 193 only adds the read of a bank whose lane
-  weights are zero, and line 263 lets `fp_ready` rise a cycle earlier at a
-  field start, a cycle that the specification leaves free. The two
+- Mutants: the general survivors left are three of 1.0's at both levels,
+  and at 8 rows normalizer line 185, which the project proves to change no
+  output (above, and [runs/signoff.rst](runs/signoff.rst)); the command's
+  prover, tried again with version 1.6d, still leaves that one undecided.
+  Two in the pre-check (now lines 551 and 557) change only how the
+  outermost columns are taken, and an enumeration of every reachable
+  column pattern (`model/tests/test_precheck_columns.py`) finds no
+  footprint that shows them. Walker line 263 lets `fp_ready` rise a cycle
+  earlier at a field start, a cycle that the specification leaves free.
+  Mutant 17 (pre-check line 773) is set aside at both levels by the
+  command's own rule, without a proof, as in 1.2. The two
   survivors new in 1.1 were real gaps of 1.1's twelve runs and are caught
   by the scenarios that 1.1.1 adds to `chroma` and `sd_rotation`
   ([runs/signoff.rst](runs/signoff.rst)). The early window's fault shows
@@ -297,6 +332,27 @@ Known weaknesses:
   be read the same way by the proofs; none was looked for by a check of
   its own.
 
+- The read check compares reads per line and kind, not per word: a read
+  of a needed line at a wrong word is left to the pixel check.
+- In `core_reset`, `settings` and `apb_reset` the check holds reads
+  between bounds, so an extra read within the bounds' width (20, 115 and
+  144 reads a kind) passes there.
+- A read of the write bank after the window has moved but before the
+  first word of its new line counts for the bank's old line: the
+  write-bank rule does not flag it, only the counts do, and in the three
+  bounded runs only beyond their bounds.
+- The check learns lines from port-0 writes at address 0 one clock after
+  the link transfer, as the writer is specified. Port 0 is never read in
+  the design (`web0` is tied low), and the check counts port 1 alone.
+- The scenario-fault check runs its benches with the read check off,
+  because the check also catches the column extent's fault in `flat`, and
+  the judge wants the scenario's run alone to fail.
+- The read check's failing cases need a mutant run of the sign-off
+  command on the same tree (the whole sign-off's, or CI's function step).
+  The mutant's number and its runs are written in `tests/read_check.mk`,
+  and the script refuses a number whose row in `mutants.csv` is not the
+  mutant at walker line 193 in the `read_enable` copy.
+
 ## Building and testing
 
 The test command, which CI runs, is
@@ -306,7 +362,9 @@ The test command, which CI runs, is
 It runs the two levels side by side, each in its own build folder
 (`build/ci/LEVEL`). For each it runs the model's tests at the level's
 rows, the sign-off command's lock, design, bench, coverage and mutant
-checks, the check that the level's data regenerated equals the committed
+checks followed by the read check's two failing cases (the drawn mutant
+from that run's repeat command, and the copy that reads the write bank),
+the check that the level's data regenerated equals the committed
 data and that the testbench refuses the other level's data, the
 scenario-fault check, the flow through detailed placement with its
 supply check, the floorplan check, equivalence of the placed netlist with
@@ -319,14 +377,12 @@ mutant at normalizer line 185 (the pixel path under the sum contract, and
 the contract on the whole block) with their failing cases, and the sum
 contract over the bench runs of both levels with its failing case.
 Each of the project's own checks is also run on a bad input and must fail
-there. On a fresh clone of d563c89 with an empty HOME, alone on the
-machine, it passed its 24 steps (12 for each level) in 20 minutes 53
-seconds, the two levels side by side in 1,241 s. The derivative's
-function checks (1,240 s) and its chain of steps, which now ends with the
-two proofs on the whole block (the flags step, 583 s), take equally long:
-1,240 s each. An earlier run on 1071438, beside a whole
-sign-off on 8 threads and `make formal-log`, passed the same 24 steps in
-27 minutes 53 seconds.
+there. On a fresh clone of the release commit 4e83bf5 with an empty HOME,
+alone on the machine after R7 and R8, it passed its 24 steps (12 for each
+level) in 552 s, the two levels side by side in 547 s. On d563c89 the
+same 24 steps had taken 20 minutes 53 seconds; R7 and R8 also ran faster
+than the runs of release 1.2 (one `make signoff` of both levels in 51
+minutes), and the cause of the machine's speed-up was not looked into.
 
 | target | result |
 |---|---|
@@ -341,6 +397,7 @@ sign-off on 8 threads and `make formal-log`, passed the same 24 steps in
 | `make prove-flags-contract`, `make test-flags-contract-proof` | the proof that the whole block keeps the sum contract, and its failing case; `make formal-log` runs the four and writes their log |
 | `make check-flags-contract`, `make test-flags-contract-check` | the sum contract checked in every cycle of the level's twelve bench runs, and its failing case |
 | `make report-bypass-legs` | ss setup slack and length of the bypass's two legs, from the final layout and the sign-off's timing |
+| `make test-read-check` | the read check's failing cases at the level: the mutant at walker line 193 from a sign-off mutant run (`READ_CHECK_MUTANTS`, the sign-off's by default) and an RTL copy that reads the write bank, each failing the named runs |
 | `make check-scenario-faults` | each scenario written for a fault fails on an RTL copy with that fault, in Verilator and in the simulator, and the other runs pass |
 | `make power-report POWER_STAGE=final` | power of a saved stage at the workload, by unit and kind |
 | `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
