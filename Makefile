@@ -96,7 +96,19 @@ WORKLOAD_VCD_KEY := $(call content_key,$(SYNTH_KEY),tests/workload_ports.sv $(BE
                                                      $(wildcard $(LEVEL_CASES)/rows.hex $(LEVEL_CASES)/workload/*))
 GLOBAL_PLACE_KEY := $(call content_key,$(SCAN_SWAP_KEY) $(WORKLOAD_VCD_KEY),flow/global_place.tcl)
 SCAN_STITCH_KEY := $(call content_key,$(GLOBAL_PLACE_KEY),flow/scan_stitch.tcl)
+# On the levels named here, spare clusters join the layout after the scan
+# stitch, so that the chains never hold them.
+SPARE_LEVELS := malanga_ewa_r8
+ifneq ($(filter $(LEVEL),$(SPARE_LEVELS)),)
+SPARES_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/spares.tcl flow/band.tcl)
+STITCHED_STAGE := 6_spares
+STITCHED_STAMP = $(STAMPS)/6_spares.$(SPARES_KEY)
+DETAIL_PLACE_KEY := $(call content_key,$(SPARES_KEY),flow/detail_place.tcl)
+else
+STITCHED_STAGE := 6_scan_stitch
+STITCHED_STAMP = $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY)
 DETAIL_PLACE_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/detail_place.tcl)
+endif
 CLOCK_TREE_KEY := $(call content_key,$(DETAIL_PLACE_KEY),flow/clock_tree.tcl)
 GLOBAL_ROUTE_KEY := $(call content_key,$(CLOCK_TREE_KEY),flow/global_route.tcl)
 DETAIL_ROUTE_KEY := $(call content_key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl $(LAYOUT_HOOKS))
@@ -212,8 +224,11 @@ $(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY): $(STAMPS)/4_scan_swap.$(SCAN_SWAP_
 $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY): $(STAMPS)/5_global_place.$(GLOBAL_PLACE_KEY)
 	$(call layout_stage,scan_stitch,$(BUILD_DIR)/5_global_place.odb,6_scan_stitch)
 
-$(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY): $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY)
-	$(call layout_stage,detail_place,$(BUILD_DIR)/6_scan_stitch.odb,7_detail_place)
+$(STAMPS)/6_spares.$(SPARES_KEY): $(STAMPS)/6_scan_stitch.$(SCAN_STITCH_KEY)
+	$(call layout_stage,spares,$(BUILD_DIR)/6_scan_stitch.odb,6_spares)
+
+$(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY): $(STITCHED_STAMP)
+	$(call layout_stage,detail_place,$(BUILD_DIR)/$(STITCHED_STAGE).odb,7_detail_place)
 	@cat $(REPORTS)/placed_summary.rpt
 
 $(STAMPS)/8_clock_tree.$(CLOCK_TREE_KEY): $(STAMPS)/7_detail_place.$(DETAIL_PLACE_KEY)
@@ -367,13 +382,15 @@ route-picture: final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(LEVEL).def PICTURE_PNG=$(abspath $(BUILD_DIR))/routed.png \
 	  PICTURE_RESOLUTION=2.5 PICTURE_NETS=1 openroad -gui -exit flow/picture.tcl >> $(LOGS)/route_picture.log 2>&1
 
-# The README's picture of the final layout: routing layers and macros
+# The README's picture of the final layout: routing layers and macros,
+# and the spare clusters where a level has them
 LAYOUT_PICTURE_malanga_ewa := doc/layout.png
 LAYOUT_PICTURE_malanga_ewa_r8 := doc/layout_r8.png
 
 layout-picture: gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL_DIR)/$(LEVEL).gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=$(LAYOUT_PICTURE_$(LEVEL)) > $(LOGS)/layout_picture.log 2>&1
+	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=$(LAYOUT_PICTURE_$(LEVEL)) \
+	  $(if $(filter $(LEVEL),$(SPARE_LEVELS)),-rd def=$(FINAL_DIR)/$(LEVEL).def) > $(LOGS)/layout_picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = CHECK_DEF=$(1) openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -391,6 +408,43 @@ test-floorplan-check: place
 	  tail -20 $(LOGS)/flipped_macro.log; exit 1; }
 	@echo "floorplan check failed on the flipped macro, as it must"
 
+# A placed design with one spare flop renamed into the design must fail
+# the check, as a scan register off the chains
+test-floorplan-spare-check: place
+	tclsh tests/cases/stray_spare.tcl $(PLACED_DEF) $(BUILD_DIR)/stray_spare.def
+	@if $(call FLOORPLAN_CHECK,$(BUILD_DIR)/stray_spare.def) > $(LOGS)/stray_spare.log 2>&1; then \
+	  echo "floorplan check passed a scan register off the chains"; exit 1; \
+	fi
+	@grep -q "scan registers are on a chain" $(LOGS)/stray_spare.log || { echo "floorplan check failed for another reason"; \
+	  tail -20 $(LOGS)/stray_spare.log; exit 1; }
+	@echo "floorplan check failed on the renamed spare flop, as it must"
+
+# Spare clusters: mix, ties, count and area by kind, utilization with and
+# without them, and the largest distance from a cell of the band to its
+# nearest cluster
+SPARE_MEASURE = CHECK_DEF=$(1) openroad -no_splash -exit scripts/spare_measure.tcl
+.PHONY: check-spares check-final-spares test-spare-measure test-floorplan-spare-check
+
+check-spares: place
+	@$(call SPARE_MEASURE,$(PLACED_DEF)) > $(LOGS)/spares_placed.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(LOGS)/spares_placed.log | grep -v '^$$'; exit $$status
+
+check-final-spares: final
+	@$(call SPARE_MEASURE,$(FINAL_DIR)/$(LEVEL).def) > $(LOGS)/spares_final.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(LOGS)/spares_final.log | grep -v '^$$'; exit $$status
+
+# The placed design with every spare cell in the south-west corner of the
+# band must fail the measure on its reach
+test-spare-measure: place
+	tclsh tests/cases/crowded_spares.tcl $(PLACED_DEF) $(BUILD_DIR)/crowded_spares.def 20000 490000
+	@if $(call SPARE_MEASURE,$(BUILD_DIR)/crowded_spares.def) > $(LOGS)/crowded_spares.log 2>&1; then \
+	  echo "spare measure passed spares crowded into one corner"; exit 1; \
+	fi
+	@grep -q "FAIL: largest distance" $(LOGS)/crowded_spares.log || { echo "spare measure failed for another reason"; \
+	  tail -20 $(LOGS)/crowded_spares.log; exit 1; }
+	@grep "FAIL: largest distance" $(LOGS)/crowded_spares.log
+	@echo "spare measure failed on the crowded spares, as it must"
+
 # The whole sign-off of each level in turn, each followed by the project's
 # own checks of what the command does not measure: floorplan and
 # utilization of the final layout, pin order, supplies, equivalence,
@@ -401,8 +455,9 @@ test-floorplan-check: place
 # for malanga_ewa its ports against release 1.0 and its netlist against
 # release 1.1.1, and for the derivative the two proofs of the mutant at
 # normalizer line 185 (the pixel path under the sum contract, and the
-# contract on the whole block), each with its failing case. A failure of
-# one part does not stop the others.
+# contract on the whole block), each with its failing case, and the spare
+# measure of the final layout with the reset simulation of the placed
+# netlist. A failure of one part does not stop the others.
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 # Flags for both levels, and SIGNOFF_FLAGS_<level> for one level alone,
 # such as SIGNOFF_FLAGS_malanga_ewa=--release
@@ -412,7 +467,8 @@ SIGNOFF_OWN_CHECKS := check-final-floorplan check-pin-order test-pin-order-check
                       check-flags-contract test-flags-contract-check test-read-check \
                       $(if $(filter malanga_ewa,$(LEVEL)),check-port-trace check-release-equivalence) \
                       $(if $(filter malanga_ewa_r8,$(LEVEL)),prove-normalizer-flags test-normalizer-flags-proof \
-                        prove-flags-contract test-flags-contract-proof)
+                        prove-flags-contract test-flags-contract-proof) \
+                      $(if $(filter $(LEVEL),$(SPARE_LEVELS)),check-final-spares check-placed-reset)
 
 .PHONY: signoff-level
 signoff:

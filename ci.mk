@@ -19,7 +19,7 @@ SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
 .PHONY: ci ci-level ci-model ci-function ci-cases ci-port-trace ci-scenario-faults ci-place ci-floorplan ci-equivalence ci-kit \
         ci-signoff-early ci-reset ci-scan-shift ci-flags \
         placed-netlist check-supply test-supply-check check-equivalence test-equivalence-check check-release-equivalence \
-        test-release-equivalence-check check-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
+        test-release-equivalence-check check-reset check-placed-reset test-reset-check check-scan-shift test-scan-shift-check test-scan-capture-check
 
 # The two levels run side by side, each in its own build folder under
 # CI_ROOT and with its own share of the threads. The updated kit, which
@@ -117,8 +117,10 @@ ci-function: kit-update
 # Layout through detailed placement, with its supplies
 ci-place: place check-supply test-supply-check
 
-# Floorplan and scan targets of the placed design
-ci-floorplan: check-floorplan test-floorplan-check
+# Floorplan and scan targets of the placed design, and on the levels with
+# spares the spare measure, each with its failing case
+ci-floorplan: check-floorplan test-floorplan-check \
+              $(if $(filter $(LEVEL),$(SPARE_LEVELS)),test-floorplan-spare-check check-spares test-spare-measure)
 
 # Placed netlist against the RTL, and for malanga_ewa the synthesized
 # netlist against release 1.1.1's RTL
@@ -129,8 +131,9 @@ ci-equivalence: check-equivalence test-equivalence-check \
 ci-signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD_DIR)/signoff-early
 
-# Control outputs after reset, on the synthesized netlist
-ci-reset: check-reset test-reset-check
+# Control outputs after reset, on the synthesized netlist, and on the
+# levels with spares on the placed one too
+ci-reset: check-reset test-reset-check $(if $(filter $(LEVEL),$(SPARE_LEVELS)),check-placed-reset)
 
 # The kit update and its check, and the banned-cell count of the
 # synthesized and placed netlists, which must fail on a doctored copy
@@ -248,6 +251,11 @@ endef
 # Reset
 check-reset: synth
 	$(call simulate_netlist,$(NETLIST),scripts/reset_check_tb.sv,reset_check,PASS)
+
+# The placed netlist of a level with spares, whose flops hold X for good
+# and drive nothing
+check-placed-reset: placed-netlist
+	$(call simulate_netlist,$(PLACED_NETLIST),scripts/reset_check_tb.sv,placed_reset_check,PASS)
 
 # The synthesized netlist with fp_ready left undriven must fail the check
 test-reset-check: synth

@@ -483,3 +483,88 @@ the pre-check and no read for an empty box or a late row.
        check off.
      - the hash comparison in ``runs/signoff.rst`` and the failing-case
        target in CI
+
+
+Release 1.3: spare cells in the derivative
+==========================================
+
+Findings on the plan's first section on release 1.3, which proposed about
+40 spare clusters placed by cell density after global placement, and an
+ECO flow shown by a drill that changes no function, with its own sign-off
+configuration. It was read against the requirements, the flow's scan
+scripts and floorplan check, the band's geometry, the kit's Liberty and
+the sign-off command's notes on ``[frozen]``, equivalence, scan and ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Spares created after global placement are seen by the scan stitch,
+       which traces each scan cell's clock back to a clock port. A
+       spare's clock is tied, the trace finds no port and the stitch
+       stops. Created later, they fail the floorplan check, which counts
+       every scan cell, while about 80 spare flops are off the chains.
+     - high
+     - The stage ``6_spares`` creates them after the scan stitch. The
+       floorplan check counts spare flops (``spare_*`` with the clock on a
+       tie cell) apart, fails if one is on a chain, and still fails on
+       any other scan cell off the chains.
+     - the floorplan check on the placed (CI) and final (sign-off's own
+       checks) layouts; its failing case ``test-floorplan-spare-check``,
+       a spare flop renamed into the design
+   * - F2
+     - A patch that moves a register onto a spare flop and leaves the
+       spare's scan enable tied low breaks a chain in shift. The
+       equivalence checks compare functional mode only, ``[frozen]``
+       compares cells and places, and the scan-shift simulation runs on
+       the placed netlist, not on an ECO's.
+     - medium
+     - No metal-only patch is made in 1.3. The first real fix brings an
+       ECO stage that writes its own netlist and chain record and runs
+       the scan-shift simulation and the chain trace on its own layout.
+     - the plan's rule for the first real fix; nothing in 1.3
+   * - F3
+     - The band less bank 0 is about 3.9 mm2, about 98,000 um2 for each
+       of 40 clusters. An ideal lattice then leaves about 194 um, the
+       real rectangle 229 um, and density weighting makes the sparse
+       areas worse. A drive-1 XOR2, AOI21, OAI21 or NOR2 reaches its
+       maximum load at ss after 230 to 290 um of wire at the raised
+       capacitance, so a patch that spans two clusters breaks the
+       electrical limits and cannot add a buffer.
+     - high
+     - A regular lattice over the band, less the points on bank 0.
+       Density sets only the mix (an ``a22oi_2`` added for the netlist's
+       3,275 AND-OR cells). Spare gates are of drive 2 and every cluster
+       has a ``buf_4``. The plan's 4 rows of 14 (half diagonal 197 um)
+       measured 198.6 um at its first placement, so the lattice is 4 rows
+       of 15 (192 um), 57 clusters.
+     - ``check-spares`` on the placed layout in CI, ``check-final-spares``
+       in the sign-off's own checks, and the failing case
+       ``test-spare-measure``, all spares in one corner
+   * - F4
+     - The drill changes no function and would ship as a signed-off
+       configuration, which the requirements rule out (one design, no
+       demos, no tests of the build scripts). Its failing case, a patch
+       that moves a cell expected to fail ``[frozen]``, tests the
+       command's own check.
+     - medium
+     - No drill and no ``[frozen]`` failing case. Release 1.3 is the
+       spares alone, and the ECO flow is written and qualified on the
+       first real fix. The spares are not counted in the design's size;
+       the README gives their count and area.
+     - the plan's section on release 1.3
+   * - F5
+     - The spares move the derivative's figures, and a ``--release`` run
+       compares them with ``runs/signoff.csv``, which holds 1.2's.
+     - high
+     - The candidate commit is run once with ``--record`` for the
+       derivative and the file committed. One ``make signoff`` on a clean
+       checkout of that commit then runs both levels under the release
+       bars.
+     - the release run

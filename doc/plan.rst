@@ -972,3 +972,168 @@ for the derivative, whose row in ``signoff/pending`` then covers nothing
 and is removed. The proof of the mutant at normalizer line 185 stays as a
 record. The design, the draw, its seed and ``[[mutants.keep]]`` do not
 change.
+
+
+Release 1.3: spare cells in the derivative
+==========================================
+
+A fix found after tape-out is far cheaper when it changes only the metal
+masks, and a metal-only fix needs cells that are already in the base
+layers. Release 1.3 puts clusters of spare cells into the layout of the
+derivative ``malanga_ewa_r8``, the configuration that the requirements
+describe. ``malanga_ewa`` keeps its 1.1.1 layout. The RTL, the testbench,
+its data, both synthesized netlists, the derivative's outline, die, macro
+places, pin order and grid, and every target and limit stay as they are.
+The derivative's layout is new from detailed placement on.
+
+The spares are a provision of the layout for later fixes, not logic of
+the design, so the size figure stays the synthesized netlist's and does
+not count them.
+
+Cluster mix
+-----------
+
+A cluster holds what a typical fix at a register needs, in one place, so
+that a patch finds its gates together. The gates are of drive 2, because
+a patch cannot add a buffer, and its wires between clusters can reach
+300 um, which is more than a drive-1 gate's maximum load at ss with the
+raised wire capacitance.
+
+================  =====  ==========================================
+Cell              Count  Why
+================  =====  ==========================================
+``inv_2``         2      inversion, and with NAND2 or NOR2 an AND or OR
+``buf_4``         1      a long wire, or a load split between clusters
+``nand2_2``       2      the netlist's most used gate (6,374 ``nand2_1``)
+``nor2_2``        2      the second most used gate (3,234 ``nor2_1``)
+``a21oi_2``       1      an enable term or a load condition
+``o21ai_2``       1      the same, in the other polarity
+``a22oi_2``       1      the AND-OR of two pairs (see below)
+``mux2_2``        1      a select or a held value
+``xor2_2``        1      a parity or a compare bit, with INV an XNOR
+``sdfrtp_1``      2      a register (see below)
+``diode_2``       1      a diode for a rerouted net
+``conb_1``        1      the cluster's own tie cell
+``sdlclkp_2``     0 or 1 a clock gate, in every fourth cluster
+================  =====  ==========================================
+
+The mix is read from the derivative's synthesized cell counts. Two
+counts decide more than the plan's list:
+
+* The AND-OR of two pairs is the netlist's most used complex function:
+  2,750 ``a22o_1`` and 525 ``a22oi_1``, 3,275 cells or 7.8% of 42,008.
+  Built from the list alone, one such term takes three NAND2s, more than a
+  cluster holds, so each cluster gets an ``a22oi_2``.
+* 6,164 of the 6,501 registers are ``dfxtp`` without a reset, and 249 are
+  ``dfrtp``. The scan swap turns them into ``sdfxtp`` and ``sdfrtp``. A
+  spare ``sdfrtp_1`` with its reset tied high behaves as an ``sdfxtp``,
+  and with the reset connection cut it serves a reset register, so one
+  kind covers both.
+
+The full adder (3,178 cells) is left out. A fix inside an adder changes
+its carry chain, which takes more cells than a cluster can offer. The
+other kinds of the netlist are made from the cluster's gates.
+
+The clock gate is the ``sdlclkp`` kind that the register gating of
+release 1.1 uses, in its drive-2 size.
+
+Lattice
+-------
+
+Clusters stand on a regular lattice over the band, not by cell density,
+because density would leave the sparse areas far from any cluster. The
+lattice is taken from the floorplan by query: the band runs between the
+macro rows less their halos, 480.90 to 1,733.06 um in y (1,252.16 um),
+across the core's 3,348.34 um in x. Each point stands in the middle of a
+lattice cell, so that no place of the cell is more than half the cell's
+diagonal from it.
+
+The plan's first figure was 4 rows of 14, a cell of 239.2 by 313.0 um and
+a half diagonal of 197.0 um. That leaves 3 um of the 200 um reach for the
+cluster's own width and its legalization, and the first placement
+measured 198.6 um, 1.4 um from the bound. The lattice is therefore 4 rows
+of 15: a cell of 223.2 by 313.0 um, a half diagonal of 192.2 um, and 8 um
+left. The three points of row 2 in columns 0 to 2 fall on bank 0 or its
+halo and are left out, which moves no cell of the band further from a
+cluster, since the bank covers those lattice cells. That gives 57
+clusters, 15 of them with a clock gate.
+
+=====================  ============================================
+Figure                 Value
+=====================  ============================================
+Clusters               57 (4 rows of 15, less 3 on bank 0)
+Cells                  927: 57 clusters of 16, and 15 clock gates
+Area                   9,785.6 um2
+Utilization            44.58% with the spares, 44.44% without
+Largest distance       193.5 um from a cell of the band, bound 200 um
+=====================  ============================================
+
+Utilization and distance are those of the final layout of run S23. The
+distance is straight-line, from the centre of each cell of the band that
+has a signal pin (taps, fill and decap cells have none) to the centre of
+its nearest cluster.
+
+The 571 cells outside the band, in the 60 um channels between the banks
+of each row and beside the east banks, are up to 586 um from a cluster.
+They are mostly the banks' port gates and tie cells. The bound is the
+band's, and a fix there needs a longer wire or a buffer from the
+cluster's ``buf_4``.
+
+Insertion
+---------
+
+* The stage ``6_spares`` (``flow/spares.tcl``) creates the clusters
+  after the scan stitch, so that the stitch never sees them, and
+  detailed placement legalizes them with the rest. It runs only at the
+  levels that the make variable ``SPARE_LEVELS`` names, the derivative
+  alone.
+* Cells are named ``spare_rROW_cCOLUMN_KIND_N`` and their tie nets
+  ``spare_rROW_cCOLUMN_tie_lo`` and ``_tie_hi``.
+* Every input is tied to the cluster's own tie cell, so that a patch frees
+  a pin by cutting one metal connection. Outputs stay open. A spare
+  flop's clock, data, scan enable and scan input are tied low and its
+  reset high, so it never toggles and is not a sink of the clock tree.
+* The gates, the tie cell and both tie nets are ``dont_touch``, so that
+  repair, the tie-fanout repair and the tree builder leave them. Flops
+  stay free of ``dont_touch``, which stops the tree builder.
+* A cluster whose point lies in the placement region of the normalizer
+  and pixel FIFO joins the region's group, because the legalizer keeps
+  other cells out of a region. Left out, the clusters there moved up to
+  270 um and the reach was 467 um.
+* The placement stage's check of unclocked registers allows exactly the
+  spare flops' clock pins.
+
+Checks
+------
+
+* The floorplan check counts spare flops apart (named ``spare_*``, with
+  the clock on a tie cell), fails if one is on a chain, and still fails on
+  any other scan cell off the chains. Its failing case renames one spare
+  flop into the design (``make test-floorplan-spare-check``).
+* ``scripts/spare_measure.tcl`` measures the spares of a placed or final
+  DEF: count and area by kind, utilization with and without them, the mix
+  and the ties of each cluster, and the largest distance from a cell of
+  the band to its nearest cluster. It fails above 200 um. Its failing
+  case (``make test-spare-measure``) moves every spare into the band's
+  south-west corner. CI runs the measure and both failing cases on the
+  placed layout (``check-spares``), and the sign-off's own checks run it
+  on the final one (``check-final-spares``).
+* The scan-shift simulation, the four-state reset simulation and the
+  equivalence of the placed netlist run on the layout with the spares.
+
+What comes later
+----------------
+
+No metal-only ECO is made in this release, because there is no fix to
+make. The first real fix brings its own ECO stage on the final routed
+database, with its own sign-off configuration that includes the
+derivative's limits and a ``[frozen]`` table keeping ``base_layers``,
+``ports``, ``pins``, ``pin_order`` and ``outline``. Neither the
+equivalence checks nor ``[frozen]`` trace scan chains, so that stage also
+writes its own netlist and chain record and runs the scan-shift
+simulation and the chain trace on its own layout.
+
+The spares change the derivative's figures, so its record in
+``runs/signoff.csv`` is renewed with ``--record`` on the release
+candidate. Release 1.3 is then one ``make signoff`` on a clean checkout of
+that commit, both levels under the release bars.

@@ -8,11 +8,28 @@ set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
 # Every endpoint constrained and every register clocked, now that the
-# chains close the scan inputs
+# chains close the scan inputs. Spare flops have their clock tied low and
+# are the only registers allowed to go unclocked.
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
-if {[string trim $unconstrained] ne ""} {
+set findings 0
+set spare_pins 0
+foreach line [split $unconstrained \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (are|is) [0-9]+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $line]} {
+    continue
+  }
+  if {[regexp {^spare_[^/ ]+/CLK$} $line]} {
+    incr spare_pins
+  } else {
+    incr findings
+  }
+}
+if {$findings} {
   puts $unconstrained
   error "unconstrained endpoints or unclocked registers"
+}
+if {$spare_pins} {
+  puts "spare flops left unclocked: $spare_pins"
 }
 
 # Macros on the manufacturing grid, inside the die and apart

@@ -252,12 +252,32 @@ proc scan_loads {net} {
   return $found
 }
 
+# A spare flop (spare_*, with its clock on a tie cell) stays off the
+# chains and is counted apart. Any other scan cell must be on a chain.
+proc is_spare_flop {inst} {
+  global flow
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  lassign [driver_of $net] kind driver
+  return [expr {$kind eq "inst" && [[$driver getMaster] getName] eq $flow(tie_cell)}]
+}
+
 set scan_registers 0
+set spare_flops {}
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[is_spare_flop $inst]} {
+    lappend spare_flops $inst
+  } else {
     incr scan_registers
   }
 }
+set on_chains [dict create]
 set chain_count [expr {$flow(scan_chains_core) + $flow(scan_chains_apb)}]
 set stitched 0
 set domains_seen {}
@@ -292,6 +312,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
     dict set visited $target 1
+    dict set on_chains $target 1
     incr length
     set domain [clock_port $target]
     if {$domain ni $domains} {
@@ -322,10 +343,20 @@ set apb_chains [llength [lsearch -all $domains_seen pclk]]
 if {$core_chains != $flow(scan_chains_core) || $apb_chains != $flow(scan_chains_apb)} {
   fail "chains on clk: $core_chains, on pclk: $apb_chains, expected $flow(scan_chains_core) and $flow(scan_chains_apb)"
 }
-if {$stitched != $scan_registers} {
+set spares_on_chains 0
+foreach inst $spare_flops {
+  if {[dict exists $on_chains $inst]} {
+    fail "spare flop [$inst getName] is on a chain"
+    incr spares_on_chains
+  }
+}
+if {$stitched != $scan_registers + $spares_on_chains} {
   fail "$stitched of $scan_registers scan registers are on a chain"
 } else {
   pass "all $scan_registers scan registers are on a chain"
+}
+if {[llength $spare_flops]} {
+  pass "[llength $spare_flops] spare flops, clock tied, off the chains"
 }
 
 # Routing layers

@@ -29,3 +29,27 @@ set flow(late_slew_margin) 25
 # lands on the aim itself (249 ps for 250), and tt reads 0.64 of ss after
 # routing, 160 ps against the sign-off's 150, so the aim is 210 ps.
 set flow(clock_max_slew) 0.21
+
+# Spare clusters for metal-only fixes, on a lattice of 15 columns by 4
+# rows over the band (3348 by 1252 um between the halos). A lattice cell
+# is 223 by 313 um, so no place of the band is more than 192 um from a
+# point, which leaves 8 um of the 200 um reach for the clusters' own
+# width and their legalization. Points on bank 0 or its halo are left
+# out.
+set flow(spare_lattice) {15 4}
+set flow(spare_cells) {
+  sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
+  sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
+  sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__a22oi_2
+  sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__xor2_2
+  sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__diode_2
+}
+set flow(spare_clock_gate) sky130_fd_sc_hd__sdlclkp_2
+set flow(spare_clock_gate_every) 4
+# Tied high; every other input is tied low
+set flow(spare_high_pins) {RESET_B SET_B}
+# Every cell of the band has a cluster this near, so that a patch's wire
+# stays within what a drive-2 gate can drive at ss
+set flow(spare_reach) 200.0
