@@ -19,6 +19,10 @@ LEVEL_DESCRIPTION := designs/$(LEVEL).json
 endif
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 BUILD_DIR ?= build/$(LEVEL)
+# On the levels named here, spare clusters join the layout after the scan
+# stitch, so that the chains never hold them. The included make files read
+# this list too.
+SPARE_LEVELS := malanga_ewa_r8
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -96,9 +100,6 @@ WORKLOAD_VCD_KEY := $(call content_key,$(SYNTH_KEY),tests/workload_ports.sv $(BE
                                                      $(wildcard $(LEVEL_CASES)/rows.hex $(LEVEL_CASES)/workload/*))
 GLOBAL_PLACE_KEY := $(call content_key,$(SCAN_SWAP_KEY) $(WORKLOAD_VCD_KEY),flow/global_place.tcl)
 SCAN_STITCH_KEY := $(call content_key,$(GLOBAL_PLACE_KEY),flow/scan_stitch.tcl)
-# On the levels named here, spare clusters join the layout after the scan
-# stitch, so that the chains never hold them.
-SPARE_LEVELS := malanga_ewa_r8
 ifneq ($(filter $(LEVEL),$(SPARE_LEVELS)),)
 SPARES_KEY := $(call content_key,$(SCAN_STITCH_KEY),flow/spares.tcl flow/band.tcl)
 STITCHED_STAGE := 6_spares
