@@ -46,6 +46,13 @@ release  commit                        what it holds
                                        the line banks under test; both signed
                                        off under the release bars in one
                                        ``make signoff`` (runs R7, R8)
+1.3      5b48cc2                       ``malanga_ewa`` as in 1.2.1, and the
+                                       derivative with 57 clusters of spare
+                                       cells in its layout for metal-only
+                                       fixes; its interface, pins, die and
+                                       views' names are unchanged; both
+                                       signed off under the release bars in
+                                       one ``make signoff`` (runs R9, R10)
 =======  ============================  ========================================
 
 The views of 1.1 and 1.1.1 are the same layout. The runs that sign each
@@ -198,6 +205,18 @@ which catches one more mutant, and the derivative is signed off under the
 release bars (run R8, commit 4e83bf5) with the layout and views of 1.2.
 The views of 1.2 and 1.2.1 come from one layout: the final DEFs and
 synthesized netlists are byte-identical.
+
+Release 1.3 lays the derivative out again from detailed placement on,
+with 57 clusters of spare cells on a lattice over the band (927 cells,
+9,786 um2), so that a fix after tape-out can be made in the metal masks
+alone. Its ports, pin positions and order, die, macro places, grid and
+synthesized netlist are those of 1.2.1, and its port budgets are met as
+before. Its views are written again from the new layout, and the final
+netlist and DEF carry the spares as cells with open outputs. Spare cells are named ``spare_*``.
+Every input of a spare is tied to the tie cell of its own cluster, a spare
+flop's clock low and its reset high, so the spares never switch and add
+only their leakage. A chip-level tool should not remove them as unloaded
+logic. No metal-only fix has been made on them yet.
 
 Views of the derivative
 -----------------------

@@ -999,23 +999,23 @@ a patch cannot add a buffer, and its wires between clusters can reach
 300 um, which is more than a drive-1 gate's maximum load at ss with the
 raised wire capacitance.
 
-================  =====  ==========================================
-Cell              Count  Why
-================  =====  ==========================================
-``inv_2``         2      inversion, and with NAND2 or NOR2 an AND or OR
-``buf_4``         1      a long wire, or a load split between clusters
-``nand2_2``       2      the netlist's most used gate (6,374 ``nand2_1``)
-``nor2_2``        2      the second most used gate (3,234 ``nor2_1``)
-``a21oi_2``       1      an enable term or a load condition
-``o21ai_2``       1      the same, in the other polarity
-``a22oi_2``       1      the AND-OR of two pairs (see below)
-``mux2_2``        1      a select or a held value
-``xor2_2``        1      a parity or a compare bit, with INV an XNOR
-``sdfrtp_1``      2      a register (see below)
-``diode_2``       1      a diode for a rerouted net
-``conb_1``        1      the cluster's own tie cell
-``sdlclkp_2``     0 or 1 a clock gate, in every fourth cluster
-================  =====  ==========================================
+================  ======  ==========================================
+Cell              Count   Why
+================  ======  ==========================================
+``inv_2``         2       inversion, and with NAND2 or NOR2 an AND or OR
+``buf_4``         1       a long wire, or a load split between clusters
+``nand2_2``       2       the netlist's most used gate (6,374 ``nand2_1``)
+``nor2_2``        2       the second most used gate (3,234 ``nor2_1``)
+``a21oi_2``       1       an enable term or a load condition
+``o21ai_2``       1       the same, in the other polarity
+``a22oi_2``       1       the AND-OR of two pairs (see below)
+``mux2_2``        1       a select or a held value
+``xor2_2``        1       a parity or a compare bit, with INV an XNOR
+``sdfrtp_1``      2       a register (see below)
+``diode_2``       1       a diode for a rerouted net
+``conb_1``        1       the cluster's own tie cell
+``sdlclkp_2``     0 or 1  a clock gate, in every fourth cluster
+================  ======  ==========================================
 
 The mix is read from the derivative's synthesized cell counts. Two
 counts decide more than the plan's list:
@@ -1050,8 +1050,8 @@ diagonal from it.
 
 The plan's first figure was 4 rows of 14, a cell of 239.2 by 313.0 um and
 a half diagonal of 197.0 um. That leaves 3 um of the 200 um reach for the
-cluster's own width and its legalization, and the first placement
-measured 198.6 um, 1.4 um from the bound. The lattice is therefore 4 rows
+cluster's own width and its legalization, and its placement measured
+198.6 um, 1.4 um from the bound (run N8). The lattice is therefore 4 rows
 of 15: a cell of 223.2 by 313.0 um, a half diagonal of 192.2 um, and 8 um
 left. The three points of row 2 in columns 0 to 2 fall on bank 0 or its
 halo and are left out, which moves no cell of the band further from a
@@ -1068,7 +1068,8 @@ Utilization            44.58% with the spares, 44.44% without
 Largest distance       193.5 um from a cell of the band, bound 200 um
 =====================  ============================================
 
-Utilization and distance are those of the final layout of run S23. The
+Utilization and distance are those of the final layout (runs N10 and
+S24). The
 distance is straight-line, from the centre of each cell of the band that
 has a signal pin (taps, fill and decap cells have none) to the centre of
 its nearest cluster.
@@ -1099,7 +1100,7 @@ Insertion
 * A cluster whose point lies in the placement region of the normalizer
   and pixel FIFO joins the region's group, because the legalizer keeps
   other cells out of a region. Left out, the clusters there moved up to
-  270 um and the reach was 467 um.
+  270 um and the reach was 467 um (run N7).
 * The placement stage's check of unclocked registers allows exactly the
   spare flops' clock pins.
 

@@ -70,6 +70,14 @@ S21   malanga_ewa, read check, design/bench/mutants, 0c43457's tree: 27/30      
 S22   derivative, read check, design/bench/mutants, 0c43457's tree: 26/30       sign-off       --      --     --     --        --   --             ``signoff.rst``
 R7    release 1.2.1, malanga_ewa, --release, 4e83bf5: PASS, 27/30, 18/18        sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 R8    release 1.2.1, derivative, --release, 4e83bf5: PASS, 26/30, 18/18         sign-off       0.731   0      0.104  --        0    48,100 / 44.5  ``signoff.rst``
+N7    spares 4x14, clusters outside the east region: reach 467 um               placement      0.284   0      0.104  --        --   46,977 / 44.2  ``spares_r8.rst``
+N8    spares join the region's group: reach 198.6 um of 200                     placement      0.171   0      0.104  --        --   47,003 / 44.2  ``spares_r8.rst``
+N9    lattice 4x15; spare clock pins left open: floorplan check fails           placement      0.230   0      0.104  --        --   47,041 / 44.2  ``spares_r8.rst``
+N10   spare clock pins tied: 57 clusters, 927 cells, reach 193.5 um             final          0.358   0      0.120  0         0    49,176 / 44.6  ``spares_r8.rst``
+S23   N10: structure, equiv, placement, electrical, slack groups                sign-off       0.583   0      0.104  --        --   49,176 / 44.6  ``spares_r8.rst``
+S24   derivative with spares, --record, 87ebc2a: PASS, 29 passed                sign-off       0.583   0      0.104  --        0    49,176 / 44.6  ``spares_r8.rst``
+R9    release 1.3, malanga_ewa, --release, 5b48cc2: PASS, 27/30, 18/18          sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
+R10   release 1.3, derivative, --release, 5b48cc2: PASS, 26/30, 18/18           sign-off       0.583   0      0.104  --        0    49,176 / 44.6  ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

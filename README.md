@@ -15,7 +15,7 @@ LEVEL=...` selects the level's design description, build folder
 | level | `ROWS` | banks | lanes | synthesized cells | die | configuration | test data |
 |---|---|---|---|---|---|---|---|
 | `malanga_ewa` (release 1.1.1) | 7 | 8 | 21 | 39,371 | 3184.58 x 2102.56 um, 6.696 mm2 | `signoff/malanga_ewa.toml`, `design.json` | `tests/cases/RUN/` |
-| `malanga_ewa_r8` (release 1.2, the nine-bank derivative) | 8 | 9 | 24 | 42,017 | 3368.58 x 2216.80 um, 7.467 mm2 | `signoff/malanga_ewa_r8.toml`, `designs/malanga_ewa_r8.json` | `tests/cases/r8/RUN/` |
+| `malanga_ewa_r8` (the nine-bank derivative, release 1.2; spare cells in its layout since 1.3) | 8 | 9 | 24 | 42,017 | 3368.58 x 2216.80 um, 7.467 mm2 | `signoff/malanga_ewa_r8.toml`, `designs/malanga_ewa_r8.json` | `tests/cases/r8/RUN/` |
 
 The banks are `sky130_sram_2kbyte_1rw1r_32x512_8`. The derivative is the
 configuration that the requirements describe, with an 8-line window that
@@ -29,9 +29,10 @@ The picture shows the layout of releases 1.1 and 1.1.1, run S12 (commit
 
 ![Routed layout of malanga_ewa_r8](doc/layout_r8.png)
 
-The derivative's layout, run S17 (commit c62c7a7), drawn by `make
-layout-picture LEVEL=malanga_ewa_r8`. The ninth bank stands at the west
-end of the band, and the normalizer and pixel FIFO east of the middle.
+The derivative's layout of release 1.3, run S24 (commit 87ebc2a), drawn
+by `make layout-picture LEVEL=malanga_ewa_r8`. The ninth bank stands at
+the west end of the band, and the normalizer and pixel FIFO east of the
+middle. The yellow squares mark the 57 clusters of spare cells.
 
 ## Releases
 
@@ -40,9 +41,9 @@ tag. To build an older release, check out its commit and run `make`
 there (for release 1.0: `git checkout a3c68b7`, then `make`, which builds
 its frozen close, the ECO of the kit update on it and both view sets).
 The head of `main` builds and signs off both levels, as released in
-1.2.1: `malanga_ewa` with the layout of 1.1.1 and the derivative
-`malanga_ewa_r8` with the layout of 1.2, both under the read check of the
-line banks that 1.2.1 adds.
+1.3: `malanga_ewa` with the layout of 1.1.1 and the derivative
+`malanga_ewa_r8` with a layout that holds spare cells for metal-only
+fixes, both under the read check of the line banks that 1.2.1 adds.
 
 | release | commit | holds | sign-off |
 |---|---|---|---|
@@ -51,6 +52,7 @@ line banks that 1.2.1 adds.
 | 1.1.1 | 61b365e | the RTL, flow and layout of 1.1, with the twelve testbench runs extended | R4: `--release` on a clean checkout, `SIGNOFF PASS` (30 passed; general mutants 26 of 30, control 18 of 20; record 18 of 18) |
 | 1.2 | 1071438 | `malanga_ewa` as in 1.1.1, and the nine-bank derivative `malanga_ewa_r8` | on one clean checkout: R6, `malanga_ewa` under `--release`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 26 of 30 and control 18 of 20, every figure equal to R4's); S18, `malanga_ewa_r8` with `--record`, `SIGNOFF OPEN` with only the general mutant draw open (28 passed, die goal met). R5, the first `malanga_ewa` run of the same `make signoff`, failed only because its RTL check's Yosys was killed for want of memory, and R6 ran it again. The open row is a `tool:` row: the project's proof shows that the mutant which holds the draw at 25 of 30 changes no output, and stands in for the command's prover. While that row stands, the derivative fails under `--release`, which admits no open row |
 | 1.2.1 | 4e83bf5 | both levels as in 1.2 (synthesized netlists, final DEFs and workload VCDs byte-identical to 1.2's), with the read rule of the line banks under test | one `make signoff` on a clean checkout, both levels under `--release`: R7, `malanga_ewa`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 27 of 30, control 18 of 20); R8, `malanga_ewa_r8`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 26 of 30, control 18 of 20, die goal met) |
+| 1.3 | 5b48cc2 | `malanga_ewa` as in 1.2.1 (synthesized netlist and final DEF byte-identical), and the derivative laid out again from detailed placement on with 57 clusters of spare cells; its synthesized netlist, die, pins and interface are 1.2.1's | the derivative's record renewed by S24 (`--record`, `SIGNOFF PASS`); then one `make signoff` on a clean checkout, both levels under `--release`: R9, `malanga_ewa`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 27 of 30, control 18 of 20); R10, `malanga_ewa_r8`, `SIGNOFF PASS` (30 passed, record 18 of 18, general mutants 26 of 30, control 18 of 20, die goal met) |
 
 Release 1.1 recovers power with the interface of release 1.0. Each SRAM
 port is clocked only in the cycles in which it is selected, twelve clock
@@ -111,6 +113,16 @@ derivative's general draw reaches its bar (26 of 30) and
 both synthesized netlists, final DEFs and workload VCDs are
 byte-identical to 1.2's.
 
+Release 1.3 puts spare cells into the derivative's layout, so that a fix
+found after tape-out can be made in the metal masks alone. 57 clusters
+stand on a regular lattice over the band between the macro rows, each
+with drive-2 gates, two scan flops, a diode and its own tie cell (see the
+status). The derivative is laid out again from detailed placement on;
+its RTL, synthesized netlist, die, macro places, pin order and grid are
+1.2.1's, and so is all of `malanga_ewa`. The spares are a provision of
+the layout, not logic of the design, and the size figure does not count
+them.
+
 Power and IR drop count each SRAM at what its typical Liberty gives at the
 workload's activity plus the specification's 5 mW, which the sign-off
 command adds to every instance. In 1.1 the eight SRAMs take 54.2 mW of the
@@ -124,57 +136,87 @@ so SRAM paths and power are estimates. Both columns are timed with the
 updated Liberty and the raised extraction rules. Each figure names its
 run; the runs are in [runs/](runs/README.rst).
 
-| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 to 1.2.1, one layout (S12, commit 4c3feb0; R7, commit 4e83bf5) | derivative `malanga_ewa_r8`, releases 1.2 and 1.2.1, one layout (S18, commit 1071438; R8, commit 4e83bf5) |
+| target | specification | release 1.0, ECO on the updated kit (S11, commit 3555b34) | releases 1.1 to 1.3, one layout (S12, commit 4c3feb0; R9, commit 5b48cc2) | derivative `malanga_ewa_r8`, release 1.3, with spares (S24, commit 87ebc2a; R10, commit 5b48cc2, equal figures) |
 |---|---|---|---|---|
-| power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) | 118.60 mW, 61.1 of it in the SRAMs; the derivative has no power target (S18) |
-| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) | setup slack +0.731 ns (S18) |
-| setup margin kept for later ECOs | at least 0.37 ns at ss (release 1.1) | -- | +0.730 ns (S12) | +0.731 ns (S18) |
-| hold | at ff as well, 50 ps uncertainty | hold slack +0.099 ns (S11) | hold slack +0.094 ns (S12) | hold slack +0.104 ns (S18) |
-| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S11) | the same (S12) | both modes met at every corner, 45 of 45 items (S18) |
-| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S11) | met (S12) | met (S18) |
-| clock-pin slew | at most 150 ps at tt | 100 ps (S11) | 138 ps (S12) | 125 ps (S18) |
-| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S11, bench `workload`) | 6.000 (S12) | 6.000 (S18) |
-| latency | at most 24 cycles | 23 cycles (S11) | 23 cycles (S12) | 23 cycles (S18) |
-| bypass latency | exactly 2 cycles | 2 cycles (S11) | 2 cycles (S12) | 2 cycles (S18) |
+| power | at most 110 mW at the workload (release 1.1) | 135.49 mW, 76.0 of it in the SRAMs (S11) | 105.98 mW, 54.2 of it in the SRAMs (S12) | 117.92 mW, 61.1 of it in the SRAMs; the derivative has no power target (S24) |
+| core clock | 81 MHz (12.35 ns) at ss, 1.60 V, 100 C, OCV, 0.37 ns setup uncertainty | setup slack +0.731 ns (S11) | setup slack +0.730 ns (S12) | setup slack +0.583 ns (S24) |
+| setup margin kept for later ECOs | at least 0.37 ns at ss (release 1.1) | -- | +0.730 ns (S12) | +0.583 ns (S24) |
+| hold | at ff as well, 50 ps uncertainty | hold slack +0.099 ns (S11) | hold slack +0.094 ns (S12) | hold slack +0.104 ns (S24) |
+| APB clock, scan shift | 50 MHz asynchronous; shift at 25 MHz | both modes met at every corner, 45 of 45 items (S11) | the same (S12) | both modes met at every corner, 45 of 45 items (S24) |
+| port budgets | fp 5.6, ln 4.9, bypass 6.2, px 6.2, APB 9.0 ns | met, from the mean clock arrival (S11) | met (S12) | met (S24) |
+| clock-pin slew | at most 150 ps at tt | 100 ps (S11) | 138 ps (S12) | 125 ps (S24) |
+| throughput | 13.5 Mpixel/s, one pixel in 6 cycles | 6.000 cycles a pixel (S11, bench `workload`) | 6.000 (S12) | 6.000 (S24) |
+| latency | at most 24 cycles | 23 cycles (S11) | 23 cycles (S12) | 23 cycles (S24) |
+| bypass latency | exactly 2 cycles | 2 cycles (S11) | 2 cycles (S12) | 2 cycles (S24) |
 | ports | as release 1.0, cycle for cycle on the twelve runs | -- | equal on all twelve runs (port-trace check, S12) | -- (no earlier release of this level) |
-| utilization | about 44% | 44.4% (S11) | 44.7% (S12) | 44.5% (S18) |
-| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 (`malanga_ewa`), 7,460,000 to 7,470,000 um2 (the derivative, release 1.2) | die 3184.6 x 2102.6 um, 6.696 mm2 (S11) | the same die and core (S12) | die 3368.58 x 2216.80 um, 7,467,468 um2, within its goal; core 1.60:1, frozen at 952854b (S18) |
-| pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) | equal to the designed `doc/malanga_ewa_r8.pins` (pin-order check, S18) |
-| layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) | as specified (S18) |
-| static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) | 0.068% worst (1.22 mV, S18) |
-| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration (S18) |
-| kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) | 0 banned in the synthesized and final netlists; native (S18) |
-| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) | clean (S18) |
-| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`); 1.2.1: the 12 runs with the read check, 27 of 30 and 18 of 20 mutants (R7, `--release`) | 1.2: 12 runs at 8 rows pass; 100% of lines, 95.8% of branches; 25 of 30 (bar 26, open) and 18 of 20 mutants (S18); 1.2.1: the 12 runs with the read check, 26 of 30 (bar 26) and 18 of 20 mutants (R8, `--release`) |
+| utilization | about 44% | 44.4% (S11) | 44.7% (S12) | 44.6%, 44.4% without the spares (S24) |
+| outline | about 1.6:1, long side east-west; die 6.69 to 6.70 mm2 (`malanga_ewa`), 7,460,000 to 7,470,000 um2 (the derivative, release 1.2) | die 3184.6 x 2102.6 um, 6.696 mm2 (S11) | the same die and core (S12) | die 3368.58 x 2216.80 um, 7,467,468 um2, within its goal; core 1.60:1, frozen at 952854b (S24) |
+| pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) | equal to the designed `doc/malanga_ewa_r8.pins` (pin-order check, S24) |
+| layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) | as specified (S24) |
+| static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) | 0.068% worst (1.22 mV, S24) |
+| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration; the 927 spare cells are not counted (S24) |
+| kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) | 0 banned in the synthesized and final netlists; native (S24) |
+| DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) | clean, with the spares in the layout netlist (S24) |
+| spare cells | release 1.3: clusters on a lattice over the band, every cell of the band within 200 um of one | none | none | 57 clusters (4 rows of 15, less 3 on bank 0), 927 cells, 9,786 um2; largest distance from a cell of the band 193.5 um (S24) |
+| verification | testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 26 of 30 and 18 of 20 mutants (S11) | 1.1: 12 runs pass, 25 of 30 (bar 26) and 17 of 20 mutants (S12, R2); 1.1.1: 12 extended runs pass (bench 20 s), 100% of lines, 96.2% of branches, 26 of 30 (bar 26) and 18 of 20 mutants (R4, `--release`); 1.2.1: the 12 runs with the read check, 27 of 30 and 18 of 20 mutants (R7, `--release`) | 1.2: 12 runs at 8 rows pass; 100% of lines, 95.8% of branches (S18); 1.2.1 and 1.3: the 12 runs with the read check, 26 of 30 (bar 26) and 18 of 20 mutants (R8, S24) |
 
 ## Status
 
-Release 1.2.1 is commit 4e83bf5. Its figures come from one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of it, with the
-lock in place, an empty build folder and nothing else of size on the
-machine: `malanga_ewa` (run R7), then the derivative (run R8), each under
-the release bars and each followed by the project's own checks. Figures of
-releases 1.0 to 1.2 name their own runs.
+Release 1.3 is commit 5b48cc2. Its sign-off figures come from one `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of it,
+with the lock in place, an empty build folder and nothing else of size on
+the machine: `malanga_ewa` (run R9), then the derivative (run R10), each
+under the release bars and each followed by the project's own checks,
+exit 0 in 74 minutes.
+Before it, the derivative's record in `runs/signoff.csv` was renewed by a
+whole sign-off with `--record` on the same layout (run S24, on 87ebc2a,
+whose build inputs equal 5b48cc2's). Figures of releases 1.0 to 1.2.1 name
+their own runs.
 
 Closed for both levels: everything that their targets and the release
 bars require.
 
-- `malanga_ewa`: R7 ended in `SIGNOFF PASS`, 30 checks passed, the
+- `malanga_ewa`: R9 ended in `SIGNOFF PASS`, 30 checks passed, the
   record 18 of 18, general mutants 27 of 30 and control 18 of 20, every
-  figure equal to R6's (power 105.98 mW, setup +0.730 ns, hold +0.094 ns).
-- `malanga_ewa_r8`: R8 ended in `SIGNOFF PASS`, 30 checks passed,
-  the record 18 of 18, general mutants 26 of 30 (bar 26) and control 18
-  of 20, the die within its goal, every figure equal to S18's (power
-  118.60 mW, setup +0.731 ns, hold +0.104 ns). The derivative is signed
-  off under the release bars for the first time: the general draw, which
-  held it open in 1.2, now meets its bar, and `signoff/pending` is gone.
-- The read rule of the line banks is under test (see below). It catches
-  the mutant at walker line 193 at both levels, which raises the general
-  draws by one each.
-- Nothing else moved: both levels' synthesized netlists, final DEFs and
-  workload VCDs are byte-identical to release 1.2's (sha256 in
-  [runs/signoff.rst](runs/signoff.rst)).
-- The project's own checks passed after each run: the floorplan (44.7% and 44.5%), the pin order and its failing case, supplies, equivalence of the placed netlist, the four-state reset, scan shift, no banned instance, the antenna check's failing case, the sum contract over the twelve runs and its failing case, the read check's two failing cases, and for `malanga_ewa` the port traces (12 of 12 equal to 1.0's) and the netlist proved equal to 1.1.1's RTL, for the derivative the four proof runs of normalizer line 185.
+  figure equal to R7's (power 105.98 mW, setup +0.730 ns, hold +0.094 ns).
+- `malanga_ewa_r8`: R10 ended in `SIGNOFF PASS`, 30 checks passed, the
+  record 18 of 18 against S24's figures, general mutants 26 of 30 (bar
+  26) and control 18 of 20, the die within its goal, every figure equal
+  to S24's (power 117.92 mW, setup +0.583 ns, hold +0.104 ns), and its
+  final DEF byte-identical to S24's.
+- `malanga_ewa` did not move: its synthesized netlist and final DEF, and
+  the derivative's synthesized netlist, are byte-identical to release
+  1.2.1's (sha256 in [runs/signoff.rst](runs/signoff.rst)).
+- The project's own checks passed after each run: the floorplan (44.7% and 44.6%), the pin order and its failing case, supplies, equivalence of the placed netlist, the four-state reset, scan shift, no banned instance, the antenna check's failing case, the sum contract over the twelve runs and its failing case, the read check's two failing cases, and for `malanga_ewa` the port traces (12 of 12 equal to 1.0's) and the netlist proved equal to 1.1.1's RTL, for the derivative the four proof runs of normalizer line 185, the spare measure of the final layout and the four-state reset of the placed netlist.
+
+Spare cells. The derivative's layout holds 57 clusters of spare cells
+for metal-only fixes ([doc/plan.rst](doc/plan.rst), section "Release 1.3:
+spare cells in the derivative"; [runs/spares_r8.rst](runs/spares_r8.rst)).
+
+- Each cluster has two `inv_2`, a `buf_4`, two `nand2_2`, two `nor2_2`,
+  an `a21oi_2`, an `o21ai_2`, an `a22oi_2`, a `mux2_2`, an `xor2_2`, two
+  `sdfrtp_1`, a `diode_2` and its own `conb_1`; every fourth has an
+  `sdlclkp_2` as well. The `a22oi_2` is added to the plan's mix for the
+  netlist's 3,275 AND-OR cells of two pairs.
+- 927 cells and 9,786 um2 in all: utilization 44.58% with them and
+  44.44% without, on the final layout.
+- They stand on a lattice of 4 rows of 15 over the band between the macro
+  rows (223.2 by 313.0 um), less the three points on bank 0. The plan's 4
+  rows of 14 reached 198.6 um at placement, too close to the bound (run
+  N8).
+- The largest distance from a cell of the band to its nearest cluster is
+  193.5 um on the placed and on the final layout, against the bound of
+  200 um (`make check-spares`, `make check-final-spares`). The measure
+  fails on a layout with every spare in one corner (`make
+  test-spare-measure`), and CI runs both on the placed layout.
+- Every input is tied to its cluster's tie cell and every output is open;
+  a spare flop's clock, data, scan enable and scan input are tied low and
+  its reset high. The gates and ties are `dont_touch`, the flops are not.
+- The floorplan check counts the 114 spare flops apart and still fails on
+  any other scan cell off the chains (`make test-floorplan-spare-check`).
+- LVS passes with the spares in the layout netlist (S24, R10).
+- The derivative's setup slack at ss fell from +0.731 ns (R8) to +0.583
+  ns, which keeps the 0.37 ns that the plan holds for later fixes.
 
 The read check. The interface notes' table "Where requests meet" says
 that the write bank is never read and that a window bank that a
@@ -209,12 +251,13 @@ runs switches it on, and it counts from the release of `rst_n`.
   levels, and so do the sign-off's own checks.
 
 Open: nothing that the targets or the release bars hold. The weaknesses
-below stand. One step was not run: `runs/signoff.csv` was not renewed
-with `--record` after 1.2.1. It holds no mutant figure (the sign-off
-marks both draws' percentages as not recorded), R7 and R8 found every
-figure that it holds within the record (18 of 18 each) with values
-equal to its own as far as the report prints them; the file is release
-1.2's.
+below stand. No metal-only ECO has been made on the spares, because
+there is no fix to make: the first real fix brings its own ECO stage on
+the final routed database and its own sign-off configuration, and that
+stage must write its own netlist and chain record and run the scan-shift
+simulation and chain trace on its layout, because neither the equivalence
+checks nor `[frozen]` trace scan chains (findings F2 and F4 in
+[doc/design_review.rst](doc/design_review.rst)).
 
 The mutant at normalizer line 185, which held the derivative's draw at 25
 of 30 in release 1.2, stays a survivor: the command's prover, tried
@@ -332,6 +375,20 @@ Known weaknesses:
   be read the same way by the proofs; none was looked for by a check of
   its own.
 
+- The spare measure bounds the band alone. The 571 cells outside it, in
+  the 60 um channels between the banks of each row and beside the east
+  banks (mostly the banks' port gates and tie cells), are up to 586 um
+  from a cluster.
+- The measure's distance is straight-line, from a cell's centre to its
+  cluster's centre. A patch's wire runs in x and y and can be up to 1.41
+  times as long, about 274 um at 193.5 um, within the 300 um that the
+  drive-2 gates were chosen for.
+- The measure and the floorplan check know a cluster by its cells' names
+  (`spare_rROW_cCOLUMN_*`); the floorplan check also wants a spare flop's
+  clock on a tie cell.
+- No patch has been routed to a spare yet, so nothing shows that the
+  ties can be cut and the pins reached in metal alone at every cluster.
+
 - The read check compares reads per line and kind, not per word: a read
   of a needed line at a wrong word is left to the pixel check.
 - In `core_reset`, `settings` and `apb_reset` the check holds reads
@@ -376,13 +433,15 @@ netlist against release 1.1.1's RTL. The derivative adds the proof of the
 mutant at normalizer line 185 (the pixel path under the sum contract, and
 the contract on the whole block) with their failing cases, and the sum
 contract over the bench runs of both levels with its failing case.
+The derivative also runs the spare measure on its placed layout with its
+failing case, the floorplan check's failing case for a scan cell off the
+chains, and the reset simulation of the placed netlist.
 Each of the project's own checks is also run on a bad input and must fail
-there. On a fresh clone of the release commit 4e83bf5 with an empty HOME,
-alone on the machine after R7 and R8, it passed its 24 steps (12 for each
-level) in 552 s, the two levels side by side in 547 s. On d563c89 the
-same 24 steps had taken 20 minutes 53 seconds; R7 and R8 also ran faster
-than the runs of release 1.2 (one `make signoff` of both levels in 51
-minutes), and the cause of the machine's speed-up was not looked into.
+there. On a fresh clone of the release commit 5b48cc2 with an empty HOME,
+alone on the machine, it passed its 24 steps (12 for each level) in 787
+s, the two levels side by side in 780 s. On 2e04b9e, whose derivative
+CI left the spare steps out (the fault that 5b48cc2 mends), its 24 steps
+had passed in 748 s.
 
 | target | result |
 |---|---|
@@ -401,6 +460,7 @@ minutes), and the cause of the machine's speed-up was not looked into.
 | `make check-scenario-faults` | each scenario written for a fault fails on an RTL copy with that fault, in Verilator and in the simulator, and the other runs pass |
 | `make power-report POWER_STAGE=final` | power of a saved stage at the workload, by unit and kind |
 | `make clock-arrivals` | clock arrivals of the final layout at ss and ff, with each bank's gated port clocks |
+| `make check-spares`, `make check-final-spares`, `make test-spare-measure` | the derivative's spare clusters on the placed and final layouts (mix, ties, area, utilization, reach), and the measure's failing case |
 | `make design-pins` | the derivative's designed pin order, written again from its die |
 | `make signoff` | everything from a clean checkout, for both levels in turn: the layout, its sign-off, then the project's own checks (`make signoff-level LEVEL=...` for one) |
 
@@ -417,8 +477,8 @@ and equivalence tools named in [tools/README.rst](tools/README.rst).
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan,
-  clocking, the kit update, release 1.1's power recovery and release 1.2's
-  nine-bank derivative
+  clocking, the kit update, release 1.1's power recovery, release 1.2's
+  nine-bank derivative and release 1.3's spare cells
 - [doc/interface.rst](doc/interface.rst): ports, registers, and what happens
   where requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
