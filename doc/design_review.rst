@@ -381,10 +381,10 @@ held at 8 rows.
        bar of 127,500 cells, 3.4 times the requirements' 38,000, which
        name this nine-bank configuration.
      - medium
-     - The derivative's planned size is the requirements' 38,000 twice
-       over, as for ``malanga_ewa`` (76,000), so the bar is 114,000. The
-       cell count is reported against 38,000 and the trial synthesis.
-     - the derivative's size check (planned 76,000, bar 114,000) and
+     - The derivative's planned size is the requirements' 38,000, as for
+       ``malanga_ewa``, so the bar is 57,000. The cell count is reported
+       against 38,000 and the trial synthesis.
+     - the derivative's size check (planned 38,000, bar 57,000) and
        ``runs/trial_synthesis.rst``
 
 

@@ -78,6 +78,8 @@ S23   N10: structure, equiv, placement, electrical, slack groups                
 S24   derivative with spares, --record, 87ebc2a: PASS, 29 passed                sign-off       0.583   0      0.104  --        0    49,176 / 44.6  ``spares_r8.rst``
 R9    release 1.3, malanga_ewa, --release, 5b48cc2: PASS, 27/30, 18/18          sign-off       0.730   0      0.094  --        0    44,790 / 44.7  ``signoff.rst``
 R10   release 1.3, derivative, --release, 5b48cc2: PASS, 26/30, 18/18           sign-off       0.583   0      0.104  --        0    49,176 / 44.6  ``signoff.rst``
+S25   malanga_ewa, lock and size at cells 38,000: 39,158 of 57,000              sign-off       --      --     --     --        --   39,363 synth   ``signoff.rst``
+S26   derivative, lock and size at cells 38,000: 41,778 of 57,000               sign-off       --      --     --     --        --   42,008 synth   ``signoff.rst``
 ====  ========================================================================  =============  ======  =====  =====  ========  ===  =============  =======================
 
 Runs B0 to B12 used the nine-bank floorplan of ``ROWS`` = 8. The placed

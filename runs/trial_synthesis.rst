@@ -91,6 +91,7 @@ not split them by cause.
 
 The requirements' 38,000 cells name this nine-bank configuration, and the
 derivative is 42,017 against it. The specification's limits give its
-planned size as for ``malanga_ewa``, 38,000 twice over (76,000), and the
-sign-off's size check allows 1.5 times that, 114,000. The size check reads 42,008 synthesized
-cells.
+planned size as for ``malanga_ewa``, 38,000 cells, and the sign-off's size
+check allows 1.5 times that, 57,000. The size check reads 42,008
+synthesized cells, of which it judges 41,778 (buffers and ties aside)
+against that bar (run S26 in ``runs/signoff.rst``).

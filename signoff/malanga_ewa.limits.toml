@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size 38,000 cells; the ceiling is twice that
-cells = 76000
+# planned size: the requirements' about 38,000 cells; the size check
+# allows 1.5 times this
+cells = 38000
 
 [[corner]]
 name = "ss_100C_1v60"

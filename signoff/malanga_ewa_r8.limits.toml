@@ -3,9 +3,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size: the requirements' 38,000 cells, which name nine banks, twice
-# over for synthesis settings; the size check allows 1.5 times this
-cells = 76000
+# planned size: the requirements' about 38,000 cells, which name nine
+# banks; the size check allows 1.5 times this
+cells = 38000
 
 [[corner]]
 name = "ss_100C_1v60"

@@ -154,7 +154,7 @@ run; the runs are in [runs/](runs/README.rst).
 | pins | edges as specified; 1.1: the committed pin order of 1.0 | pin order in `doc/malanga_ewa.pins` (S11) | equal to `doc/malanga_ewa.pins` (pin-order check, S12) | equal to the designed `doc/malanga_ewa_r8.pins` (pin-order check, S24) |
 | layers | signals li1 to met4, grid met4 and met5 | as specified (S11) | as specified (S12) | as specified (S24) |
 | static IR drop | within 2% per rail, SRAMs with the specification's 5 mW | 0.087% on VDD, 0.091% on VSS (S11) | 0.068% worst (1.22 mV, S12) | 0.068% worst (1.22 mV, S24) |
-| size | about 38,000 cells (ROWS 6 to 8) | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1 | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration; the 927 spare cells are not counted (S24) |
+| size | about 38,000 cells (ROWS 6 to 8); the specification's planned size is 38,000 at both levels, and the size check allows 1.5 times that, 57,000 | 37,881 synthesized at ROWS 7 as the command counts (S11) | 39,363 (S12), the updated kit having no xor3, xnor3 or mux4_1; the size check judges 39,158 of them, buffers and ties aside, against 57,000 (S25) | 42,008 as the command counts, 42,017 synthesized, against the requirements' 38,000 for this configuration; the 927 spare cells are not counted (S24); the size check judges 41,778, buffers and ties aside, against 57,000 (S26) |
 | kit update | no banned instance; every target at +10% wire capacitance | 0 banned, as an ECO of 42 added and 21 removed cells (S11) | 0 banned in the synthesized and final netlists; native (S12) | 0 banned in the synthesized and final netlists; native (S24) |
 | DRC, LVS | clean | clean, SRAMs as the kit's black boxes (S11) | clean (S12) | clean, with the spares in the layout netlist (S24) |
 | spare cells | release 1.3: clusters on a lattice over the band, every cell of the band within 200 um of one | none | none | 57 clusters (4 rows of 15, less 3 on bank 0), 927 cells, 9,786 um2; largest distance from a cell of the band 193.5 um (S24) |
@@ -172,6 +172,14 @@ Before it, the derivative's record in `runs/signoff.csv` was renewed by a
 whole sign-off with `--record` on the same layout (run S24, on 87ebc2a,
 whose build inputs equal 5b48cc2's). Figures of releases 1.0 to 1.2.1 name
 their own runs.
+
+After release 1.3 the specification's planned size of both levels became
+the requirements' 38,000 cells, so the size check allows 57,000 where R9
+and R10 allowed 114,000. The lock and size checks were run again at that
+setting on the synthesized netlists of 1.3, and both levels pass: 39,158
+of 57,000 (run S25) and 41,778 of 57,000 (run S26), on the tree of the
+commit that copies the two limits files in. No other check's input
+changed, and no whole sign-off has run at the new setting.
 
 Closed for both levels: everything that their targets and the release
 bars require.
