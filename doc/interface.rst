@@ -121,22 +121,24 @@ phase once the APB side is out of reset. That side leaves reset two
 ``pclk`` edges after ``presetn`` rises, and an access in those cycles
 waits with ``apb_pready`` low. Addresses are byte addresses of 32-bit
 registers and bits 1:0 are ignored. An access at 0x1C or above returns
-``apb_pslverr`` high, reads zero and writes nothing.
+``apb_pslverr`` high, reads zero and writes nothing. A write to any
+register from 0x00 to 0x14 starts a configuration load, even when it
+changes no bit. A write to ``LOAD`` starts none.
 
-======  ==============  ======  ==========  =============================================================
-offset  register        access  reset       fields
-======  ==============  ======  ==========  =============================================================
-0x00    ``SHARPNESS``   RW      0x40        7:0 scale of A, B and C, 6 fraction bits
-0x04    ``COLUMNS``     RW      0x00EF0000  7:0 ``FIRST``, 23:16 ``LAST`` active word column
-0x08    ``LINES``       RW      0x011F0000  10:0 ``FIRST``, 26:16 ``LAST`` active line
-0x0C    ``BOX``         RW      0x00000206  2:0 ``ROWS`` - 1, 9:8 ``WORDS`` - 1 (3 reads as 3, acts as 2)
-0x10    ``LINE_WORDS``  RW      0xF0        8:0 words in each half of a line, 1 to 256
-0x14    ``STATUS``      RW1C    0           sticky events, write one to clear
-0x18    ``LOAD``        RO      0           0 ``BUSY``: a change is not yet loaded in the core
-======  ==============  ======  ==========  =============================================================
+======  ==============  ======  =================================  =============================================================
+offset  register        access  reset                              fields
+======  ==============  ======  =================================  =============================================================
+0x00    ``SHARPNESS``   RW      0x40                               7:0 scale of A, B and C, 6 fraction bits
+0x04    ``COLUMNS``     RW      0x00EF0000                         7:0 ``FIRST``, 23:16 ``LAST`` active word column
+0x08    ``LINES``       RW      0x011F0000                         10:0 ``FIRST``, 26:16 ``LAST`` active line
+0x0C    ``BOX``         RW      0x00000206 (0x00000207 at ROWS 8)  2:0 ``ROWS`` - 1, 9:8 ``WORDS`` - 1 (3 reads as 3, acts as 2)
+0x10    ``LINE_WORDS``  RW      0xF0                               8:0 words in each half of a line, 1 to 256
+0x14    ``STATUS``      RW1C    0                                  sticky events, write one to clear
+0x18    ``LOAD``        RO      0                                  0 ``BUSY``: a change is not yet loaded in the core
+======  ==============  ======  =================================  =============================================================
 
-Unused bits read zero. ``BOX.ROWS`` above the block's ``ROWS`` (7) acts as
-``ROWS``. ``LINE_WORDS`` of 0, or above 256, acts as 256.
+Unused bits read zero. ``BOX.ROWS`` above the block's ``ROWS`` (7, or 8 in
+``malanga_ewa_r8``) acts as ``ROWS``. ``LINE_WORDS`` of 0, or above 256, acts as 256.
 
 ``STATUS`` bits:
 
@@ -151,7 +153,8 @@ bit  name              set when
 
 A status bit reads one about three ``pclk`` cycles after its event in the
 core. A core reset clears the bits, and an APB reset does not. A write of one to a bit clears it once the following configuration
-load reaches the core.
+load reaches the core. An APB reset can drop a clear whose load has not
+yet reached the core.
 
 Where requests meet
 ===================
@@ -162,7 +165,10 @@ requests                            outcome
 footprint and line, on the window   The window moves only when the footprint at the head of the link needs the
                                     held line or a later one, and only once no accepted footprint still reading
                                     needs the oldest line. An accepted footprint keeps the window it was
-                                    accepted with. Its pixel does not depend on when lines arrived.
+                                    accepted with. Its pixel does not depend on when lines arrived, unless a
+                                    configuration load lands while a footprint waits at the head. The window
+                                    may then have moved for that footprint's need under the older settings,
+                                    and later footprints of the field can find their oldest rows late.
 write and read, on one bank         The write bank is never read. A window bank that a footprint does not need
                                     is not read for it, and its samples and weights are zero, so a read that
                                     meets a write never reaches the sums.

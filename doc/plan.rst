@@ -9,8 +9,7 @@ already projected through the local Jacobian. The block reads the source
 samples under the ellipse from eight line banks, weights each sample by a
 Gaussian of its elliptical radius, and divides the weighted sum by the
 weight sum. It runs on one core clock of 81 MHz (12.35 ns) on sky130hd and
-delivers one 4:2:2 pixel every six cycles or better, which is
-13.5 Mpixel/s.
+delivers one 4:2:2 pixel every six cycles, which is 13.5 Mpixel/s.
 
 This document is the specification. The reference model in ``model/``
 follows it bit for bit, and the testbench takes its expected pixels from
@@ -291,8 +290,9 @@ footprint does not need is not read, and its samples and weights are zero.
 
 Because the window only moves when the footprint at the head of the link
 needs a newer line, the window seen by each footprint follows from the
-footprint sequence and the field lengths alone: after accepting a
-footprint whose newest needed line is L, the window holds the lines
+footprint sequence and the field lengths alone while the settings do not
+change within the field: after accepting a footprint whose newest needed
+line is L, the window holds the lines
 max(0, N - ROWS + 1) to N of its field, where N is the largest line needed so far
 in the field (capped at the field's last line), and no line is ever
 skipped. The reference model computes it so.
@@ -315,9 +315,9 @@ Fields
   accepts and drops old-field words until ``ln_sof``. Lines that no
   footprint needs, below a cropped picture for example, therefore never
   block the next field.
-* Once the writer holds the first line of the next field, footprints of
-  the old field no longer wait for lines. The lines that they need and
-  that the field never delivered count as late.
+* Once the writer has taken the ``ln_sof`` word of the next field,
+  footprints of the old field no longer wait for lines. The lines that
+  they need and that the field never delivered count as late.
 
 Line length
 -----------
@@ -383,8 +383,13 @@ The latency from acceptance to ``px_valid`` is at most 24 cycles whenever
 the FIFO is empty and ``px_ready`` is high. Setup takes one footprint every
 six cycles, and the walk of the previous footprint (at most six columns)
 overlaps it, so the block sustains one pixel every six cycles with the
-worst footprints back to back. The workload run measures this over the
-steady state, from the first pixel to the last.
+worst footprints back to back while every line that they need has
+arrived. A footprint that needs a line not yet received waits for it, and
+the window takes one line at a time. An output line that needs two new
+source lines therefore takes up to 2 ``LINE_WORDS`` cycles more: about
+4,760 cycles for 720 pixels at ``LINE_WORDS`` 240, within the 5,148-cycle
+SD line period. The workload run measures the rate over the steady state,
+from the first pixel to the last.
 
 Clocks, resets and test
 =======================

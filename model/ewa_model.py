@@ -5,7 +5,8 @@ the block and returns each pixel exactly as the RTL must produce it. Every
 quantity is an integer and every shift a floor, as in the specification.
 
 The window that a footprint sees follows from the footprint sequence and the
-field lengths alone, so the model needs no cycle timing. A caller feeds lines
+field lengths alone while the settings do not change within the field, so
+the model needs no cycle timing. A caller feeds lines
 with ``Model.send_line`` and footprints with ``Model.accept``. When the block
 would hold a footprint on its link until more lines arrive, ``accept`` raises
 ``WouldWait`` and leaves the model unchanged, and the caller sends more lines

@@ -177,8 +177,8 @@ After release 1.3 the specification's planned size of both levels became
 the requirements' 38,000 cells, so the size check allows 57,000 where R9
 and R10 allowed 114,000. The lock and size checks were run again at that
 setting on the synthesized netlists of 1.3, and both levels pass: 39,158
-of 57,000 (run S25) and 41,778 of 57,000 (run S26), on the tree of the
-commit that copies the two limits files in. No other check's input
+of 57,000 (run S25) and 41,778 of 57,000 (run S26), on the tree of
+commit e4fd41c, which copies the two limits files in. No other check's input
 changed, and no whole sign-off has run at the new setting.
 
 Closed for both levels: everything that their targets and the release
@@ -417,6 +417,15 @@ Known weaknesses:
   The mutant's number and its runs are written in `tests/read_check.mk`,
   and the script refuses a number whose row in `mutants.csv` is not the
   mutant at walker line 193 in the `read_enable` copy.
+
+- When a configuration load lands while a footprint waits at the head of
+  the link, the window may already have moved for that footprint's need
+  under the older settings, so later footprints of the field can find
+  their oldest rows late, depending on when lines arrived (interface
+  specification, "Where requests meet"). The reference model computes the
+  window from the footprints and the field lengths alone and does not
+  follow this case. The twelve runs pass, so none of them meets it in a
+  way that changes a pixel, and none is built to meet it.
 
 ## Building and testing
 
