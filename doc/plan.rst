@@ -386,8 +386,8 @@ overlaps it, so the block sustains one pixel every six cycles with the
 worst footprints back to back while every line that they need has
 arrived. A footprint that needs a line not yet received waits for it, and
 the window takes one line at a time. An output line that needs two new
-source lines therefore takes up to 2 ``LINE_WORDS`` cycles more: about
-4,760 cycles for 720 pixels at ``LINE_WORDS`` 240, within the 5,148-cycle
+source lines therefore takes up to 2 ``LINE_WORDS`` + 10 cycles more:
+4,810 cycles for 720 pixels at ``LINE_WORDS`` 240, within the 5,148-cycle
 SD line period. The workload run measures the rate over the steady state,
 from the first pixel to the last.
 
